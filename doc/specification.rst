@@ -1,0 +1,588 @@
+=====================================
+Montijo-PSP fringe height engine
+=====================================
+
+1. Design
+=========
+
+Montijo-PSP computes solder-paste heights for one 512-column stripe of the
+inspection camera. The frame store replays each sensor line as 32 passes of
+256 beats. Each beat carries one even and one odd pixel. Lane 0 takes the even
+pixels and lane 1 the odd ones, one pixel a cycle each, so a line takes
+32 x 256 = 8,192 pixel clocks and leaves as 256 beats of fused heights
+(9,766 lines per second at 80 MHz).
+
+The engine is one flat hard block, ``montijo_psp``, with eight
+256 x 32 SRAM macros. The same RTL synthesizes on IHP SG13G2 as the
+reference build, and both builds give the same heights bit for bit.
+
+The main figures are given in the following table.
+
+============================  ==============================================
+Figure                        Value
+============================  ==============================================
+Pixel clock                   80 MHz (``pix_clk``)
+APB clock                     40 MHz (``pclk``), asynchronous
+Pixels per line               512, two lanes of 256
+Passes per line               32 (4 views x 2 fringe periods x 4 steps)
+Cycles per line               8,192
+Latency                       44 cycles, fixed
+Arctangent iterations         ``ATAN_ITERATIONS``, 16 (range 12 to 18)
+Memories                      8 x sky130_sram_1kbyte_1rw1r_32x256_8
+============================  ==============================================
+
+2. Pass schedule
+================
+
+The pass index p (0 to 31) is split as view v = p[4:3], fringe period
+f = p[2] and phase step k = p[1:0]. Each lane handles the pixel of beat b
+(0 to 255) at memory address b. The work done in each pass is given in the
+following table.
+
+===========  ==================================================================
+Pass         Work, per pixel
+===========  ==================================================================
+every pass   accumulator step k (Section 3.2)
+8v+1         the view's coefficient word is written into the coefficient memory
+8v+3         arctangent of period 0, phase and modulation written into the
+             phase memory
+8v+7         arctangent of period 1, unwrap against the stored period-0 phase,
+             phase to height, weighted sums updated
+31           the sums are divided and the fused height leaves
+===========  ==================================================================
+
+3. Arithmetic
+=============
+
+3.1 Conventions
+---------------
+
+Every value is an integer. ``a >>> n`` is an arithmetic shift right, which
+rounds towards minus infinity, and ``a >> n`` is the same on an unsigned value.
+Phases are unsigned fractions of a turn. A 16-bit phase of 65,536 is one turn,
+and sums of phases are taken modulo one turn. The reference model gives every
+formula below as a SystemVerilog function, and the RTL must match it bit for
+bit for every input.
+
+The word formats are given in the following table.
+
+===================  ======  ========  ===========================================
+Quantity             Bits    Type      Scale
+===================  ======  ========  ===========================================
+sample I             16      unsigned  sensor counts
+C, S                 16      signed    half a step difference
+phase                16      unsigned  turn / 65,536
+modulation m         17      unsigned  counts x CORDIC gain (about 1.647)
+stored modulation    16      unsigned  min(m, 65,535)
+ratio R              16      unsigned  4.12 (RATIO register)
+unwrapped phase P    20      unsigned  4.16 turns
+weight w             6       unsigned  0 to 63
+c0, c1, c2           12/12/8 signed    Section 3.5
+height h             16      unsigned  height counts
+confidence           8       unsigned  sum of weights, 0 to 252
+===================  ======  ========  ===========================================
+
+3.2 Accumulator
+---------------
+
+Let I be the lane's sample of the pass and W the word read from the sine and
+cosine memory at address b. Steps 0 and 1 store the raw samples, steps 2 and 3
+form half the differences. The arctangent therefore gets
+C = (I0 - I2) >>> 1 and S = (I1 - I3) >>> 1.
+
+======  =================================  ===================================
+Step k  Memory access                      Result
+======  =================================  ===================================
+0       write C field [15:0] = I           none
+1       write S field [31:16] = I          none
+2       read W, write C field              C = (W[15:0] - I) >>> 1
+3       read W                             C = W[15:0] (signed),
+                                           S = (W[31:16] - I) >>> 1,
+                                           sent to the arctangent
+======  =================================  ===================================
+
+The differences are formed at 17 bits, so the shifted results always fit in
+16 signed bits.
+
+3.3 Arctangent
+--------------
+
+The arctangent is a CORDIC in vectoring mode with N = ``ATAN_ITERATIONS``
+iterations. The vector is held in 20-bit signed x and y with two fraction
+bits, and the angle z in 20 bits of a turn.
+
+The quadrant fold comes first::
+
+    if C < 0:  x0 = -C << 2,  y0 = -S << 2,  z0 = 2^19
+    else:      x0 =  C << 2,  y0 =  S << 2,  z0 = 0
+
+Iteration i (0 to N-1) then is::
+
+    if y_i < 0:  x = x_i - (y_i >>> i),  y = y_i + (x_i >>> i),  z = z_i - A_i
+    else:        x = x_i + (y_i >>> i),  y = y_i - (x_i >>> i),  z = z_i + A_i
+
+with z taken modulo 2^20 and A_i = round(2^20 x atan(2^-i) / 2 pi), as given
+in the following table.
+
+===  ========  ===  ======  ===  ======
+i    A_i       i    A_i     i    A_i
+===  ========  ===  ======  ===  ======
+0    131072    6    2607    12   41
+1    77376     7    1304    13   20
+2    40884     8    652     14   10
+3    20753     9    326     15   5
+4    10417     10   163     16   3
+5    5213      11   81      17   1
+===  ========  ===  ======  ===  ======
+
+The results after iteration N-1 are::
+
+    phase      = ((z_N + 8) >> 4) mod 2^16
+    modulation = x_N >> 2                        (17 bits)
+    stored     = min(modulation, 65535)
+
+The unit always has nine iteration stages. Stage s (1 to 9) performs
+iterations 2s-2 and 2s-1 where they are below N and passes its values on
+unchanged otherwise, so N changes the area and never the latency. The
+magnitude of a full-scale vector, C = S = 32,767, is 76,310 and needs the
+seventeenth bit. It is stored saturated.
+
+3.4 Unwrapper
+-------------
+
+In pass 8v+7 the unwrapper takes the period-1 phase phi1 and stored
+modulation m1 from the arctangent, and reads the period-0 word
+{m0[31:16], phi0[15:0]} that pass 8v+3 wrote for the same pixel. R is the
+working copy of RATIO[15:0], THRESHOLD and SHIFT those of WEIGHT[15:0] and
+WEIGHT[19:16]::
+
+    beat = (phi0 - phi1) mod 2^16
+    t    = (R x beat) >> 12                       (4.16 turns)
+    n    = ((t - phi0 + 2^15) >>> 16) mod 16      (fringe order)
+    P    = n x 2^16 + phi0                        (20 bits)
+    mmin = min(m0, m1)
+    w    = 0                          if mmin < THRESHOLD
+           min(mmin >> SHIFT, 63)     otherwise
+
+3.5 Phase to height
+-------------------
+
+The coefficient word for the pixel and view holds c2 in bits [31:24], c1 in
+[23:12] and c0 in [11:0], each signed::
+
+    Q    = (P x P) >> 20
+    lin  = (c1 x P) >>> 15
+    quad = (c2 x Q) >>> 11
+    hs   = c0 x 16 + lin + quad
+    h    = 0 if hs < 0,  65535 if hs > 65535,  hs otherwise
+
+3.6 Fusion and division
+-----------------------
+
+Pass 8v+7 adds the pixel's weight and weighted height to the sums
+{sw[31:24], swh[23:0]} kept in the weighted-sum memory. View 0 starts the
+sums without a read, views 1 and 2 read, add and write back, and view 3 reads,
+adds and passes the sums to the divider without a write::
+
+    sw  = sw_read  + w                  (8 bits, at most 252)
+    swh = swh_read + w x h              (24 bits)
+
+The divider gives the fused pixel, rounded to the nearest height::
+
+    height     = floor((2 x swh + sw) / (2 x sw))    if sw > 0,  else 0
+    confidence = sw
+
+The quotient always fits 16 bits, because the weighted mean of 16-bit heights
+is at most 65,535. A pixel that is below THRESHOLD in every view therefore
+leaves with height 0 and confidence 0. The divider produces two quotient bits
+a stage over eight stages, after one stage that forms the dividend and
+divisor.
+
+The output beat carries lane 0 in ``m_height_tdata[23:0]`` and lane 1 in
+[47:24], each as {confidence[7:0], height[15:0]}.
+
+4. Pipeline
+===========
+
+4.1 Units
+---------
+
+Each lane has the units given in the following table. The sequencer
+``u_seq`` (``psp_sequencer``) counts beats and passes, checks framing,
+issues every memory address and sends a tag with each pixel. The tag holds
+the pass, the beat and a filler flag (Section 6.4). The APB register file
+``u_regs`` (``psp_apb_regs``) runs on ``pclk``. Register slices
+``u_sample_slice``, ``u_coef_slice`` and ``u_height_slice``
+(``psp_stream_slice``, two entries) stand at the ports.
+
+=========================  ======================  =======================================  ======
+Instance (in ``u_lane0``,  Module                  Function                                 Stages
+``u_lane1``)
+=========================  ======================  =======================================  ======
+``u_acc``                  ``psp_accumulator``     Section 3.2                              2
+``u_atan``                 ``psp_arctangent``      quadrant fold, nine iteration stages     10
+``u_unwrap``               ``psp_unwrapper``       Section 3.4                              4
+``u_height``               ``psp_phase_to_height`` Section 3.5                              5
+``u_fusion``               ``psp_fusion``,         sums, then on view 3 the division        2 + 9
+                           ``psp_divider``
+=========================  ======================  =======================================  ======
+
+4.2 Advance and gating
+----------------------
+
+The pipeline advances as one. A single registered advance enable is low only
+while the output slice is full, and it gates every stage and every memory
+access. The pipeline advances whether or not a sample beat is taken, so a
+cycle without input leaves an empty slot, and the last pixels of a line never
+wait for later input.
+
+A memory read issued on an advancing edge is captured on the next edge,
+stalled or not, because the macro drives its output only until just after
+that edge. A hold register behind each capture register saves the earlier
+word on the first stalled edge, and the consumer takes it first when the
+pipeline advances again. The path from the macro to the capture register
+has no logic.
+
+Each stage's data registers load only when the pipeline advances and the
+pixel entering that stage belongs to a pass that uses the stage. Valid and tag
+registers load on every advancing edge. No clock gate is shared by a group of
+stages, because a gate enabled from a group's input would hold the last
+pixels of a pass until the next pass that uses the group. The arctangent
+works in 2 passes of 8, the unwrapper, height and fusion stages in 1 of 8 and
+the divider in 1 of 32.
+
+4.3 Latency
+-----------
+
+Latency is counted in ``pix_clk`` cycles from the edge at which the last
+sample beat of a pixel pair (pass 31) is transferred to the edge at which its
+height beat is first offered with ``m_height_tvalid`` high. It is exactly 44
+for every iteration count and every beat, with the output not stalled. The
+stages are budgeted in the following table.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+input slice                                 1
+state read and accumulate                   2
+arctangent                                  10
+unwrapper                                   4
+phase to height                             5
+fusion and divider                          11
+output slice                                1
+budgeted stages                             34
+registers placed where timing needs them    10
+latency (bound 48)                          44
+==========================================  ======
+
+Closure may move the ten further registers between stages but never changes
+the total.
+
+5. Memories
+===========
+
+Each lane has four macros behind two wrappers. Each wrapper has the same
+ports on both kits. A read issued at one edge is registered at the next, and
+every access is gated by the advance enable. The memories are given in the
+following table.
+
+=============  =====================  ============================  =========================================
+Instance       Wrapper                Word                          Use
+=============  =====================  ============================  =========================================
+``u_sc_mem``   ``psp_sram_two_port``  {S[31:16], C[15:0]}           write port in steps 0 to 2 (byte mask),
+                                                                    read port in steps 2 and 3
+``u_pm_mem``   ``psp_sram_one_port``  {m0[31:16], phi0[15:0]}       written in 8v+3, read in 8v+7
+``u_cf_mem``   ``psp_sram_one_port``  {c2[31:24], c1[23:12],        written in 8v+1, read in 8v+7
+                                      c0[11:0]}
+``u_wh_mem``   ``psp_sram_two_port``  {sw[31:24], swh[23:0]}        in 8v+7, written in views 0 to 2,
+                                                                    read in views 1 to 3
+=============  =====================  ============================  =========================================
+
+The macro instance inside each wrapper is ``u_macro``. On a one-port memory,
+port 1 is tied off (``csb1`` high, ``clk1`` low). Steps 0 and 1 write one half
+of the sums word through the byte mask.
+
+A read and a write never meet on one address, because the write trails the
+read of the same pixel by a few stages and a pass has 256 pixels. A read is
+issued only where its data is used, and every word read has been written
+earlier in the same line, so uninitialized contents never reach an output.
+The memory model of the testbench asserts both rules.
+
+6. Sequencer and framing
+========================
+
+6.1 Lines
+---------
+
+A line starts with the sample beat that has ``s_sample_tuser`` high, which
+is beat 0 of pass 0. The sequencer then takes 8,192 sample beats in order. In
+pass 8v+1 it takes a coefficient beat together with each sample beat, so
+either stream may wait for the other. Beat 255 of every pass has
+``s_sample_tlast`` high, and beat 255 of every coefficient block has
+``s_coef_tlast`` high. Beat 0 of the view-0 block has ``s_coef_tuser`` high.
+
+A line starts only when the received copy of CTRL.ENABLE is 1. Otherwise the
+beat with ``tuser`` waits in the input slice. The copy of CTRL, and a holding
+copy of RATIO and WEIGHT, are taken when the line starts. The working copies
+of RATIO and WEIGHT are loaded from the holding copy at beat 0 of pass 1. By
+then the previous line has left the unwrapper, and pass 7 is the first to use
+them, so a configuration that has reached the pixel domain before a line
+starts is used for exactly that line and the lines after it.
+
+6.2 Framing faults
+------------------
+
+Each taken sample beat is checked as follows, in this order.
+
+1. A beat with ``s_sample_tuser`` high inside a line abandons that line and
+   sets the sample error. The beat then starts a new line as beat 0 of
+   pass 0, subject to CTRL.ENABLE.
+2. A beat whose ``s_sample_tlast`` differs from (beat = 255) abandons the
+   line, sets the sample error and is discarded.
+
+Each taken coefficient beat abandons the line, sets the coefficient error and
+is discarded with its sample beat if its ``s_coef_tlast`` differs from
+(beat = 255) or its ``s_coef_tuser`` differs from (pass = 1 and beat = 0).
+
+Both errors of one beat are flagged, and the line is abandoned once.
+
+6.3 Waiting and realignment
+---------------------------
+
+After an abandoned line or a pixel reset the sequencer waits for the next
+``s_sample_tuser``. While it waits, sample beats without ``tuser`` and every
+coefficient beat, with or without ``tuser``, are taken and discarded.
+
+After a line that ended normally, the sequencer also waits. The first sample
+beat without ``tuser`` in that state sets the sample error, and it and the
+beats after it are discarded until a ``tuser``.
+
+Coefficient alignment is lost at a pixel reset and at every abandoned line.
+While it is lost, coefficient beats without ``tuser`` that are offered inside
+a line, up to beat 0 of pass 1, are discarded, and the first beat with
+``tuser`` is taken at beat 0 of pass 1 and restores the alignment. The frame
+store offers a line's coefficient blocks only from that line's pass 1, with
+the sample beats of their pass, so a line always takes its own coefficients.
+
+6.4 Abandoned lines
+-------------------
+
+The output carries whole lines only. A line abandoned before pass 31 gives no
+output. A line abandoned in pass 31 is completed by the sequencer with filler
+pixels for the beats that remain, one beat a cycle, and each filler leaves
+with height 0 and confidence 0. Fillers issue no memory access. A beat with
+``tuser`` that abandoned the line waits until the last filler has been
+issued, and then starts the new line.
+
+Pixels of an abandoned line that are already in the pipeline complete their
+memory writes and give no output, unless they belong to pass 31.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. Uncertainty is 0.4 ns for setup
+and 0.05 ns for hold in every mode.
+
+===========  ===========  ============================  =======
+Clock        Port         ``func``                      ``shift``
+===========  ===========  ============================  =======
+``pix_clk``  ``pix_clk``  12.5 ns                       40 ns
+``pclk``     ``pclk``     25 ns, asynchronous           40 ns
+===========  ===========  ============================  =======
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through
+``psp_reset_synchronizer``, two stages of its own clock. Both clocks run
+during a reset, and each reset must be held low for at least 75 ns (three
+``pclk`` cycles), which covers both synchronizers and the configuration
+handshake.
+
+A pixel reset alone clears the sequencer, the pipeline's valid and tag
+registers, the three slices, the pixel copies of the configuration and the
+pixel side of the configuration crossing. It holds both ``tready`` outputs
+low and keeps the APB registers. After it, both ``tready`` outputs stay low
+until the configuration has been received again. The line that was running
+gives no output.
+
+An APB reset alone returns the registers to their reset values and clears
+both ends of the event crossings. The pixel domain finishes its line on the
+copies it holds. When the APB reset ends, the registers' reset values are
+sent to the pixel domain and apply from the next line.
+
+7.3 Crossings
+-------------
+
+The crossings are given in the following table. Each uses
+``psp_synchronizer`` (two flip-flops) and is bounded by
+``set_max_delay -ignore_clock_latency`` of 12.5 ns with
+``set_false_path -hold``.
+
+==================  ===========  ==============================================================
+Crossing            Direction    Scheme
+==================  ===========  ==============================================================
+configuration       ``pclk`` to  held data (CTRL, RATIO, WEIGHT) with a request toggle and an
+                    ``pix_clk``  acknowledge toggle
+configuration need  ``pix_clk``  level, high from a pixel reset until the configuration arrives
+                    to ``pclk``
+line done           ``pix_clk``  event toggle with acknowledge
+                    to ``pclk``
+sample error        ``pix_clk``  event toggle with acknowledge
+                    to ``pclk``
+coefficient error   ``pix_clk``  event toggle with acknowledge
+                    to ``pclk``
+running             ``pix_clk``  level
+                    to ``pclk``
+pixel reset         ``pix_clk``  level, from the pixel reset synchronizer
+                    to ``pclk``
+APB reset           ``pclk`` to  ``presetn`` through a ``pix_clk`` reset synchronizer
+                    ``pix_clk``
+==================  ===========  ==============================================================
+
+The APB side sends the configuration after every register write to CTRL,
+RATIO or WEIGHT, after its own reset, and whenever the synchronized
+configuration need is high and no transfer is in flight. The sender loads
+the held data, then toggles the request, and loads no new data until the
+acknowledge matches the request. While either domain is in reset, and for
+three ``pix_clk`` cycles after the later release, the pixel side takes the
+synchronized request as its reference without loading, so a reset never
+creates a transfer.
+
+An event in the pixel domain sets a pending flag. The toggle flips when a
+flag is pending and the previous toggle has been acknowledged, so events
+that come closer together than the handshake merge into one. Lines end at
+least 256 cycles apart, so no line-done event is merged. Both ends of each
+event crossing are reset by ``presetn`` only, the pixel side through the
+``pix_clk`` copy of that reset. A pixel reset therefore neither creates nor
+loses an event.
+
+7.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, the tester drives both clock pins at 25 MHz, every clock
+gate is open and both resets are taken straight from their pins. Chains 0 to
+6 hold the ``pix_clk`` flip-flops and chain 7 those on ``pclk``, so no chain
+crosses clocks. Scan flip-flops are swapped in after the floorplan, and the
+chains are stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage.
+
+8. Floorplan and clocking
+=========================
+
+8.1 Outline
+-----------
+
+The core is a 1.6:1 rectangle with the long side south, sized so that
+standard cells fill 45% of the core area less the macro area. A turned macro
+is 397.5 um wide and 479.78 um tall, so the eight macros take 1,525,700 um2.
+With the planning estimate of 400,000 um2 of cells, the core area is
+400,000 / 0.45 + 1,525,700 = 2,414,600 um2, and the core is 1,966 x 1,229 um.
+The outline is set from the first placed netlist and frozen at RTL freeze.
+
+8.2 Macros
+----------
+
+The macros stand in four columns of two below a 20 um north margin, with a
+30 um gap inside each column. The widths across the core are given in the
+following table, from west to east. Lane 1 is the mirror image of lane 0.
+
+=========================  =========
+Part                       Width, um
+=========================  =========
+west margin                20
+lane 0 outer column        397.5
+lane 0 channel             100
+lane 0 inner column        397.5
+center channel             136
+lane 1 inner column        397.5
+lane 1 channel             100
+lane 1 outer column        397.5
+east margin                20
+total                      1,966
+=========================  =========
+
+The outer column holds the one-port memories, coefficients above phase, with
+their port-0 side facing the lane channel. The inner column holds the
+two-port memories, weighted sums above sine and cosine sums, with the write
+side facing the lane channel and the read side the center channel. The
+columns take 20 + 2 x 479.78 + 30 = 1,009.6 um from the north edge, which
+leaves a south band of 219 um across the full width.
+
+The data flow follows the floorplan. Samples enter at the center of the south
+edge and are summed under the sine and cosine memory. The arctangent runs in
+the south band and the center channel, writes and reads the phase memory from
+the lane channel, and passes up that channel through the unwrapper and the
+height stage. It then comes down through fusion and the divider to the height
+pins. The sequencer sits at the center of the south band and the APB
+registers in its south-west corner.
+
+8.3 Pins
+--------
+
+The south edge carries the 158 stream pins in the stripe fabric's bit order,
+which is the pin order of the block. The west edge carries the APB, ``irq``
+and scan pins, 102 in all, beside the south band. The order is given in the
+Integration Notes, Section 2.
+
+8.4 Power grid
+--------------
+
+Signals and clocks use met1 to met4, and met5 carries supply only. The grid
+has met1 rails, met4 straps over the standard-cell area and met5 straps
+across the whole block. The met5 straps are the SoC grid's straps over the
+block and the block's supply pins, and the IR drop is counted from them. An
+SRAM's supply ring can be reached only from met5, because obstructions fence
+its met4 stripes on every other side. On a turned macro those stripes run
+east to west, parallel to met5. The met5 straps therefore come in VGND and
+VPWR pairs 1.66 um apart, and every macro is placed at a height where its
+lower ring stripes lie fully under one pair. The column pitch is a multiple
+of the strap pitch.
+
+8.5 Clock tree
+--------------
+
+The ``pix_clk`` tree starts at the center of the south band. SRAM clock pins
+may arrive up to 0.5 ns before the capture registers, which helps the
+half-period reads. More would run into the macro model's output hold of 1 ns
+after the rising edge, which its Liberty does not time, so the project's
+clock script measures this advance at the slow and fast corners.
+
+9. Budgets
+==========
+
+The timing budgets at ss, 1.60 V, 100 C with 5% OCV, 10% on the SRAM views
+and scan flip-flops in place are given in the following table.
+
+=================================  ============================================================
+Path                               Budget
+=================================  ============================================================
+register to register, ``pix_clk``  12.5 ns less 0.4 ns uncertainty and derates
+SRAM read to capture register      6.25 ns half period. Access is taken as 2.2 times the
+                                   typical figure (about 1.1 ns), which leaves about 4.1 ns.
+                                   This is an estimate on a typical-only model.
+sample and coefficient inputs      5.0 ns outside, a buffer and the slice register inside
+height outputs                     6.0 ns outside, slice register and one output buffer
+``m_height_tready``                6.0 ns outside, into the slice and the advance register
+``s_*_tready`` outputs             5.0 ns outside, from a register
+APB inputs and outputs             10 ns outside each way of 25 ns, registered both ways
+scan ports in ``shift``            10 ns outside each way of 40 ns
+clock-domain crossings             at most 12.5 ns
+=================================  ============================================================
+
+Power is planned at 32 mW for the SRAMs (4 mW each) and about 30 mW of logic
+at the typical corner. Static IR drop must stay within 3% on each rail.
+
+10. Reference build
+===================
+
+Kit content stands only in the memory and clock-gate wrappers (``rtl/sky130``
+and ``rtl/ihp``) and in the constraints. On IHP the memory wrappers map to
+RM_IHPSG13_2P_256x32_c2_bm_bist and the clock gate to sg13g2_slgcp_1. The
+IHP reference is synthesized at the same clocks, proved equal to the RTL and
+simulated on the sustained workload. Its height stream must equal that of the
+routed sky130 netlist bit for bit.
