@@ -1,0 +1,107 @@
+# ==============================================================================
+# flow.mk : layout stages of montijo_psp up to placement
+# ==============================================================================
+
+THREADS       ?= 6
+PNR           ?= openroad
+PNR_FLAGS     ?= -threads $(THREADS) -no_splash -exit
+PICTURE       ?= QT_QPA_PLATFORM=offscreen openroad
+PICTURE_FLAGS ?= -threads $(THREADS) -no_splash -exit
+
+FLOW_RESULTS ?= build/flow
+FLOW_KIT     ?= $(FLOW_RESULTS)/kit
+FLOW_NETLIST ?= build/synth/montijo_psp.v
+FLOW_SDC     ?= constraints/func.sdc
+FLOW_THREADS ?= $(THREADS)
+export FLOW_RESULTS FLOW_KIT FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_CELL_AREA
+
+FLOW_LOGS     = $(FLOW_RESULTS)/logs
+FLOW_COMMON   = flow/settings.tcl
+FLOW_STAGE    = $(FLOW_COMMON) flow/load.tcl
+SRAM          = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
+SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: floorplan global-place place layout-picture check-floorplan macro-access
+
+floorplan:      $(FLOW_RESULTS)/3_pdn.odb
+global-place:   $(FLOW_RESULTS)/4_global_place.odb
+place:          $(FLOW_RESULTS)/7_detail_place.odb
+layout-picture: doc/layout.png
+
+# ------------------------------------------------------------------------------
+# Run-time memory views
+# ------------------------------------------------------------------------------
+
+# Antenna repair needs a gate area on every memory input, which the kit's
+# abstract leaves out.
+$(SRAM_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# The typical view limits address and mask slew to 0.04 ns, which no cell
+# meets and which stops repair, so the constraints' design limit holds there.
+$(SRAM_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# $(1) stage script, $(2) log name
+define pnr_stage
+	@mkdir -p $(FLOW_LOGS)
+	$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+$(FLOW_RESULTS)/1_floorplan.odb: flow/floorplan.tcl flow/montijo_psp.pins $(FLOW_COMMON) \
+                                 $(FLOW_NETLIST) $(SRAM_LEF) $(SRAM_LIB)
+	$(call pnr_stage,floorplan,1_floorplan)
+	cat $(FLOW_RESULTS)/reports/floorplan.txt
+
+$(FLOW_RESULTS)/2_scan.odb: flow/scan_swap.tcl $(FLOW_RESULTS)/1_floorplan.odb
+	$(call pnr_stage,scan_swap,2_scan)
+	grep "scan flops swapped" $(FLOW_LOGS)/2_scan.log
+
+$(FLOW_RESULTS)/3_pdn.odb: flow/pdn.tcl flow/supply.tcl $(FLOW_RESULTS)/2_scan.odb
+	$(call pnr_stage,pdn,3_pdn)
+	cat $(FLOW_RESULTS)/reports/memory_supply.txt
+
+$(FLOW_RESULTS)/4_global_place.odb: flow/global_place.tcl $(FLOW_STAGE) $(FLOW_SDC) $(FLOW_RESULTS)/3_pdn.odb
+	$(call pnr_stage,global_place,4_global_place)
+
+$(FLOW_RESULTS)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/4_global_place.odb
+	$(call pnr_stage,scan_stitch,5_scan_stitch)
+	cat $(FLOW_RESULTS)/reports/scan_chains.txt
+
+$(FLOW_RESULTS)/6_repair.odb: flow/repair.tcl flow/supply.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/5_scan_stitch.odb
+	$(call pnr_stage,repair,6_repair)
+
+$(FLOW_RESULTS)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/6_repair.odb
+	$(call pnr_stage,detail_place,7_detail_place)
+	cat $(FLOW_RESULTS)/reports/placed_timing.txt
+
+$(FLOW_RESULTS)/montijo_psp.v: $(FLOW_RESULTS)/7_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_RESULTS)/7_detail_place.odb
+	FLOW_CHECK_DEF=$(FLOW_RESULTS)/7_detail_place.def \
+	    $(PNR) $(PNR_FLAGS) signoff/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^floorplan check" $(FLOW_LOGS)/check_floorplan.log; \
+	    grep -q "^floorplan check" $(FLOW_LOGS)/check_floorplan.log && exit $$status; \
+	    tail -5 $(FLOW_LOGS)/check_floorplan.log; exit 1
+
+# Trial route of the memory pins on a placed database
+macro-access: $(FLOW_RESULTS)/7_detail_place.odb
+	$(call pnr_stage,macro_access,macro_access)
+	cat $(FLOW_RESULTS)/reports/macro_access.txt
+
+doc/layout.png: flow/image.tcl $(FLOW_RESULTS)/7_detail_place.odb
+	FLOW_IMAGE=$@ $(PICTURE) $(PICTURE_FLAGS) flow/image.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_LOGS)/layout_picture.log; exit 1; }

@@ -1,0 +1,122 @@
+# ==============================================================================
+# settings.tcl : layout settings of montijo_psp by stage
+# ==============================================================================
+
+proc flow_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+set design_name     montijo_psp
+set flow_dir        [file dirname [file normalize [info script]]]
+set platform_dir    [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
+set results_dir     [flow_env FLOW_RESULTS build/flow]
+set kit_dir         [flow_env FLOW_KIT $results_dir/kit]
+set reports_dir     $results_dir/reports
+
+set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef        $kit_dir/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+set slow_lib        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_lib        $kit_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+set netlist         [flow_env FLOW_NETLIST build/synth/montijo_psp.v]
+set sdc_file        [flow_env FLOW_SDC constraints/func.sdc]
+set pin_order_file  $flow_dir/montijo_psp.pins
+
+set_thread_count    [flow_env FLOW_THREADS 6]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Cell area that sizes the outline: measured from the netlist unless given.
+# Repair, tie cells and sizing in placement added 4.4 % to the synthesized
+# area with scan flops in the first placed run.
+set planned_cell_area   [flow_env FLOW_CELL_AREA ""]
+set placement_growth    1.045
+set target_utilization  0.45
+set utilization_margin  0.025
+set aspect_ratio        1.6
+set core_space_x        5.06
+set core_space_y        5.44
+set site_name           unithd
+set row_height          2.72
+set site_width          0.46
+
+set sram_master         sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The lane channels carry more memory pins than the center channel and were
+# the most congested at the first global route, so the width left beside the
+# columns is shared 118 to 100 between a lane channel and the center one.
+set north_margin        20.0
+set outer_margin        20.0
+set lane_channel        118.0
+set center_channel      100.0
+set column_gap_min      30.0
+set channel_min         60.0
+set south_band_min      120.0
+
+# Columns west to east: lane, position, memories top and bottom, orientation
+set macro_columns {
+    {0 outer {cf pm} R90}
+    {0 inner {wh sc} R270}
+    {1 inner {wh sc} MYR90}
+    {1 outer {cf pm} MXR90}
+}
+
+set macro_halo          4.0
+set mouth_depth         25.0
+
+set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance        14
+set row_min_width       14.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set south_pin_layer     met2
+set west_pin_layer      met3
+set south_pin_keepout   40.0
+set west_pin_keepout    20.0
+set west_pin_tracks     2
+set pin_length          1.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set power_net           VPWR
+set ground_net          VGND
+set rail_width          0.48
+set core_strap_width    1.60
+set core_strap_pitch    27.14
+set core_strap_offset   13.57
+set top_strap_width     1.74
+set top_strap_spacing   1.66
+set top_strap_pitch     51.0
+set macro_grid_halo     2.0
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set signal_layers       met1-met4
+set clock_layers        met3-met4
+set top_signal_layer    met4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.62
+set scan_chain_count    8
+set pclk_chain          7
+set scan_enable_port    scan_en
+set dont_use_cells      {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
