@@ -1,0 +1,120 @@
+# ==============================================================================
+# tools.mk : synthesis, layout, simulation and equivalence tools
+# ==============================================================================
+
+THREADS         ?= 4
+ATAN_ITERATIONS ?= 16
+EQUIV_WALL_S    ?= 3600
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH         = gatesyn
+PNR           = laypnr
+PNR_FLAGS     = -threads $(THREADS) -no_splash -exit
+SIM           = poppy sim
+SIM_FLAGS     = --threads $(THREADS)
+EQUIV         = eqcheck
+PICTURE       = QT_QPA_PLATFORM=offscreen openroad
+PICTURE_FLAGS = -threads $(THREADS) -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Kits
+# ------------------------------------------------------------------------------
+
+SKY130_LIBERTY = \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+IHP_LIBERTY = \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Sources and folders
+# ------------------------------------------------------------------------------
+
+RTL_COMMON = $(sort $(wildcard rtl/*.sv))
+RTL_SKY130 = $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
+RTL_IHP    = $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
+
+SYNTH_DIR  = build/synth
+IHP_DIR    = build/ihp
+
+# Netlist of the layout that equiv-layout proves, with its scan chains
+LAYOUT_NETLIST ?= build/flow/montijo_psp.v
+LAYOUT_EQUIV   ?= build/flow/equiv
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth synth-ihp equiv equiv-ihp equiv-layout FORCE
+
+synth:     $(SYNTH_DIR)/montijo_psp.v
+synth-ihp: $(IHP_DIR)/montijo_psp.v
+
+# Rewritten only when a setting changes, so that make sees the change
+$(SYNTH_DIR)/settings.txt $(IHP_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" | cmp -s - $@ || echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" > $@
+
+# $(1) kit, $(2) output folder
+define synth_recipe
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(ATAN_ITERATIONS) $(THREADS) 2> $(2)/synth.log \
+	    || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "\[FLOW-040\]\|\[PROOF-001\]" $(2)/synth.log
+endef
+
+$(SYNTH_DIR)/montijo_psp.v: tools/synth.tcl constraints/func.sdc $(RTL_SKY130) $(SYNTH_DIR)/settings.txt
+	$(call synth_recipe,sky130,$(SYNTH_DIR))
+
+$(IHP_DIR)/montijo_psp.v: tools/synth.tcl constraints/ihp/func.sdc $(RTL_IHP) $(IHP_DIR)/settings.txt
+	$(call synth_recipe,ihp,$(IHP_DIR))
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses inputs behind a symbolic link or in its own folder, so
+# each job runs in the real folder with run-time copies one level below.
+# $(1) job folder, $(2) reference, $(3) netlist, $(4) stages, $(5) Liberty
+define equiv_recipe
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/reference.v
+	cp $(2).boxes $(1)/in/reference.v.boxes
+	cp $(3) $(1)/in/montijo_psp.v
+	cp -r $(4) $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(5),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    tools/equiv/netlist.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.txt 2>&1; \
+	    status=$$?; grep -h "Verdict" run.txt || tail -5 run.txt; exit $$status
+	touch $(1)/pass
+endef
+
+equiv:        $(SYNTH_DIR)/equiv/pass
+equiv-ihp:    $(IHP_DIR)/equiv/pass
+equiv-layout: $(LAYOUT_EQUIV)/pass
+
+$(SYNTH_DIR)/equiv/pass: $(SYNTH_DIR)/montijo_psp.v tools/equiv/netlist.yaml
+	$(call equiv_recipe,$(SYNTH_DIR)/equiv,$(SYNTH_DIR)/reference.v,$<,$(SYNTH_DIR)/stages,$(SKY130_LIBERTY))
+
+$(IHP_DIR)/equiv/pass: $(IHP_DIR)/montijo_psp.v tools/equiv/netlist.yaml
+	$(call equiv_recipe,$(IHP_DIR)/equiv,$(IHP_DIR)/reference.v,$<,$(IHP_DIR)/stages,$(IHP_LIBERTY))
+
+# The layout adds scan, so the scan outputs leave both the reference and a
+# copy of the netlist, and scan_en is held at 0 by the job.
+$(SYNTH_DIR)/reference_scan.v: $(SYNTH_DIR)/montijo_psp.v
+	$(SYNTH) ref --top montijo_psp -G ATAN_ITERATIONS=$(ATAN_ITERATIONS) \
+	    $(foreach lib,$(SKY130_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    --findings $@.findings -o $@ $(RTL_SKY130) 2> $@.log || { tail -20 $@.log; exit 1; }
+
+$(LAYOUT_EQUIV)/montijo_psp.v: $(LAYOUT_NETLIST) tools/equiv/drop_port.awk
+	mkdir -p $(@D)
+	awk -v top=montijo_psp -v port=scan_out -f tools/equiv/drop_port.awk $< > $@
+
+$(LAYOUT_EQUIV)/pass: $(LAYOUT_EQUIV)/montijo_psp.v $(SYNTH_DIR)/reference_scan.v tools/equiv/netlist.yaml
+	$(call equiv_recipe,$(LAYOUT_EQUIV)/job,$(SYNTH_DIR)/reference_scan.v,$<,$(SYNTH_DIR)/stages,$(SKY130_LIBERTY))
+	touch $@
