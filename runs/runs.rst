@@ -1,0 +1,20 @@
+======
+Runs
+======
+
+Each run that decided something has a record beside this file. Timing
+figures are at the slow corner, synthesis figures are estimates with ideal
+clocks, and area counts the eight macros. Placement figures are taken with
+ideal clocks, and those in parentheses after a trial global route. The runs
+are given in the following table, one row a run, in order.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "WNS, ns", "TNS, ns", "Hold, ns", "Overflow", "DRC", "Area, um2"
+
+   "001", "synthesis, sky130", "+0.08", "0", "not timed", "n/a", "n/a", "1,755,421"
+   "002", "synthesis, IHP reference", "+0.10", "0", "not timed", "n/a", "n/a", "1,230,962"
+   "003", "equivalence of both netlists", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "004", "early sign-off of constraints", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "005", "trial detailed route of the macro pins, stand-in netlist", "n/a", "n/a", "n/a", "0", "0", "n/a"
+   "006", "placement, trial global route", "-0.46 (-4.28)", "-0.46 (-51.9)", "+0.25", "0", "n/a", "1,803,830"
+   "007", "placement, trial global and detailed route", "+0.19 (-0.34)", "0 (-1.87)", "+0.23", "0", "0", "1,804,067"
