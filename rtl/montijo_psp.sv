@@ -3,7 +3,7 @@
 // =============================================================================
 
 module montijo_psp #(
-    parameter int ATAN_ITERATIONS = 16
+    parameter int ATAN_ITERATIONS = 18
 ) (
     // Sample stream
     input  logic [31:0] s_sample_tdata,
