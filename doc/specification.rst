@@ -27,7 +27,7 @@ Pixels per line               512, two lanes of 256
 Passes per line               32 (4 views x 2 fringe periods x 4 steps)
 Cycles per line               8,192
 Latency                       44 cycles, fixed
-Arctangent iterations         ``ATAN_ITERATIONS``, 16 (range 12 to 18)
+Arctangent iterations         ``ATAN_ITERATIONS``, 18 (range 12 to 18)
 Memories                      8 x sky130_sram_1kbyte_1rw1r_32x256_8
 ============================  ==============================================
 
@@ -256,27 +256,30 @@ the divider in 1 of 32.
 
 Latency is counted in ``pix_clk`` cycles from the edge at which the last
 sample beat of a pixel pair (pass 31) is transferred to the edge at which its
-height beat is first offered with ``m_height_tvalid`` high. It is exactly 44
-for every iteration count and every beat, with the output not stalled. The
-stages are budgeted in the following table.
+height beat is first offered with ``m_height_tvalid`` high, which equals the
+number of register ranks on the way. It is exactly 44 for every iteration
+count and every beat, with the output not stalled. The ranks are given in the
+following table.
 
 ==========================================  ======
-Step                                        Cycles
+Step                                        Ranks
 ==========================================  ======
 input slice                                 1
-state read and accumulate                   2
+sequencer issue register                    1
+accumulator, with the sums read             3
 arctangent                                  10
-unwrapper                                   4
-phase to height                             5
-fusion and divider                          11
+unwrapper                                   3
+phase to height                             3
+fusion                                      2
+divider                                     9
+result registers after the divider          11
 output slice                                1
-budgeted stages                             34
-registers placed where timing needs them    10
 latency (bound 48)                          44
 ==========================================  ======
 
-Closure may move the ten further registers between stages but never changes
-the total.
+The units need 30 of the lane's 41 ranks. The rest hold the narrow result
+after the divider, where they cost the least, and closure may move them to
+any stage that needs time. The total never changes.
 
 5. Memories
 ===========
