@@ -1,0 +1,1985 @@
+// =============================================================================
+// psp_bench_tests_pkg.sv : sources, models, checks and tests of the bench
+// =============================================================================
+
+package psp_bench_tests_pkg;
+
+    import psp_model_pkg::*;
+    import psp_bench_pkg::*;
+
+    localparam realtime RESET_MIN    = 75ns;
+    localparam realtime EVENT_WINDOW = 300ns;
+    localparam realtime CONFIG_BOUND = 250ns;
+    localparam int      LATENCY      = 44;
+    localparam int      LINE_CYCLES  = 8192;
+
+    typedef enum int {
+        SEQ_WAIT_QUIET,
+        SEQ_WAIT_AFTER_LINE,
+        SEQ_IN_LINE
+    } seq_state_t;
+
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] data;
+        longint      complete_at;
+        bit          check;
+    } apb_request_t;
+
+    typedef struct {
+        logic [31:0] data;
+        logic        error;
+        longint      edge_index;
+        bit          aborted;
+        int          waits;
+    } apb_result_t;
+
+    class psp_bench;
+
+        virtual psp_bench_if vif;
+
+        // =====================================================================
+        // Run settings
+        // =====================================================================
+
+        string test_name      = "workload";
+        real   pix_period_ns  = 12.5;
+        real   pclk_period_ns = 25.0;
+        real   pclk_phase_ns  = 7.3;
+        int    iterations     = 18;
+        int    seed           = 1;
+        real   watchdog_us    = 4000.0;
+        int    max_failures   = 25;
+
+        function new(virtual psp_bench_if vif);
+            this.vif = vif;
+        endfunction
+
+        // =====================================================================
+        // Verdict
+        // =====================================================================
+
+        int failures = 0;
+        bit finished = 1'b0;
+
+        function void fail(input string message);
+            failures++;
+            $display("BENCH FAIL %t %s", $realtime, message);
+            if (failures >= max_failures)
+                $fatal(1, "BENCH FAIL too many failures, stopping");
+        endfunction
+
+        task finish_bench();
+            if (finished)
+                return;
+            finished = 1'b1;
+            if (failures == 0) begin
+                $display("BENCH PASS");
+                $finish;
+            end else begin
+                $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+                $fatal(1, "testbench failed");
+            end
+        endtask
+
+        // =====================================================================
+        // Register model
+        // =====================================================================
+
+        logic [31:0]     reg_ctrl       = 32'h0;
+        logic [31:0]     reg_irq_enable = 32'h0;
+        logic [31:0]     reg_ratio      = RATIO_RESET;
+        logic [31:0]     reg_weight     = WEIGHT_RESET;
+        config_version_t versions [$];
+        realtime         irq_inputs_changed_at = 0.0;
+
+        function void add_version(input realtime at);
+            config_version_t version;
+
+            version.written_at = at;
+            version.enable     = reg_ctrl[0];
+            version.ratio      = reg_ratio[15:0];
+            version.threshold  = reg_weight[15:0];
+            version.shift      = reg_weight[19:16];
+            versions.push_back(version);
+        endfunction
+
+        function void reset_registers();
+            reg_ctrl       = 32'h0;
+            reg_irq_enable = 32'h0;
+            reg_ratio      = RATIO_RESET;
+            reg_weight     = WEIGHT_RESET;
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // Events
+        // ---------------------------------------------------------------------
+
+        // Events are timed at the port beat that caused them. Each register that
+        // counts them follows a few cycles later, so within EVENT_WINDOW of an
+        // event, a clear or a reset either outcome is accepted.
+        event_record_t events [$];
+        realtime       bit_cleared_at [3] = '{-1.0us, -1.0us, -1.0us};
+        realtime       count_cleared_at = -1.0us;
+        realtime       apb_reset_from [$];
+        realtime       apb_reset_to [$];
+        int            line_done_total = 0;
+
+        function void record_event(input int kind, input bit certain);
+            event_record_t record;
+
+            record.kind    = kind;
+            record.at      = $realtime;
+            record.certain = certain;
+            events.push_back(record);
+        endfunction
+
+        function bit during_apb_reset(input realtime at, input realtime margin);
+            for (int i = 0; i < apb_reset_from.size(); i++) begin
+                if (at >= apb_reset_from[i] - margin && (i >= apb_reset_to.size() || at <= apb_reset_to[i] + margin))
+                    return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+        function bit event_counts_surely(input event_record_t record, input realtime cleared_at,
+                                         input realtime read_at);
+            return record.certain && record.at > cleared_at + EVENT_WINDOW && record.at < read_at - EVENT_WINDOW
+                   && !during_apb_reset(record.at, EVENT_WINDOW);
+        endfunction
+
+        function bit event_may_count(input event_record_t record, input realtime cleared_at,
+                                     input realtime read_at);
+            return record.at > cleared_at - EVENT_WINDOW && record.at <= read_at && !during_apb_reset(record.at, 0.0);
+        endfunction
+
+        function void irq_bit_range(input int kind, input realtime read_at, output bit must, output bit may);
+            must = 1'b0;
+            may  = 1'b0;
+            foreach (events[i]) begin
+                if (events[i].kind == kind) begin
+                    must |= event_counts_surely(events[i], bit_cleared_at[kind], read_at);
+                    may  |= event_may_count(events[i], bit_cleared_at[kind], read_at);
+                end
+            end
+        endfunction
+
+        function void line_count_range(input realtime read_at, output int least, output int most);
+            least = 0;
+            most  = 0;
+            foreach (events[i]) begin
+                if (events[i].kind == EVENT_LINE_DONE) begin
+                    least += event_counts_surely(events[i], count_cleared_at, read_at);
+                    most  += event_may_count(events[i], count_cleared_at, read_at);
+                end
+            end
+        endfunction
+
+        // =====================================================================
+        // Lines
+        // =====================================================================
+
+        psp_line lines_by_id [int];
+        int      next_line_id = 0;
+
+        function psp_line new_line(input int dark_pct, input int clipped_pct);
+            psp_line line;
+
+            line = new(next_line_id);
+            next_line_id++;
+            line.fill(dark_pct, clipped_pct);
+            lines_by_id[line.id] = line;
+            return line;
+        endfunction
+
+        // =====================================================================
+        // Sample and coefficient sources
+        // =====================================================================
+
+        sample_beat_t sample_queue [$];
+        sample_beat_t sample_current;
+        bit           sample_presenting    = 1'b0;
+        bit           sample_hold          = 1'b0;
+        int           sample_idle_pct      = 0;
+        int           sample_sent_line     = -1;
+        int           sample_sent_position = -1;
+        longint       sample_transfers     = 0;
+
+        coef_beat_t   coef_queue [$];
+        coef_beat_t   coef_current;
+        bit           coef_presenting  = 1'b0;
+        int           coef_idle_pct    = 0;
+
+        function void send_line(input psp_line line);
+            sample_beat_t sample;
+            coef_beat_t   coef;
+            int           position;
+            int           fault_at;
+            int           cut_at;
+
+            fault_at = line.fault_position();
+            cut_at   = -1;
+            if (line.fault == FAULT_EARLY_TUSER)
+                cut_at = fault_at;
+            else if (line.cut_after_fault)
+                cut_at = fault_at + 1;
+
+            // Samples
+            for (int pass = 0; pass < PSP_PASSES; pass++) begin
+                for (int beat = 0; beat < BEATS; beat++) begin
+                    position = pass * BEATS + beat;
+                    if (cut_at >= 0 && position >= cut_at)
+                        break;
+                    sample.data = {line.samples[2 * beat + 1][pass], line.samples[2 * beat][pass]};
+                    sample.user = (position == 0);
+                    sample.last = (beat == BEATS - 1);
+                    sample.line = line.id;
+                    sample.pass = pass;
+                    sample.beat = beat;
+                    if (line.fault == FAULT_SAMPLE_TLAST_EARLY && position == fault_at)
+                        sample.last = 1'b1;
+                    if (line.fault == FAULT_SAMPLE_TLAST_MISSING && position == fault_at)
+                        sample.last = 1'b0;
+                    if (line.fault == FAULT_BOTH_TLAST && position == fault_at)
+                        sample.last = 1'b1;
+                    sample_queue.push_back(sample);
+                end
+            end
+            for (int extra = 0; extra < line.extra_beats_after; extra++) begin
+                sample.data = $urandom;
+                sample.user = 1'b0;
+                sample.last = 1'b0;
+                sample.line = line.id;
+                sample.pass = PSP_PASSES;
+                sample.beat = extra;
+                sample_queue.push_back(sample);
+            end
+
+            // Remains of an earlier line, offered from this line's start
+            for (int stale = 0; stale < line.stale_coef_beats; stale++) begin
+                coef.data = {$urandom, $urandom};
+                coef.user = 1'b0;
+                coef.last = 1'b0;
+                coef.line = line.id;
+                coef.view = -1;
+                coef.beat = stale;
+                coef.gate = 0;
+                coef_queue.push_back(coef);
+            end
+
+            // Coefficient blocks, each offered from its own pass
+            for (int view = 0; view < PSP_VIEWS; view++) begin
+                for (int beat = 0; beat < BEATS; beat++) begin
+                    position = (8 * view + 1) * BEATS + beat;
+                    if (cut_at >= 0 && position >= cut_at)
+                        break;
+                    if (line.fault == FAULT_COEF_SHORT_BLOCK && view == line.fault_view && beat == BEATS - 1)
+                        break;
+                    coef.data = {line.coefs[2 * beat + 1][view], line.coefs[2 * beat][view]};
+                    coef.user = (view == 0 && beat == 0);
+                    coef.last = (beat == BEATS - 1);
+                    coef.line = line.id;
+                    coef.view = view;
+                    coef.beat = beat;
+                    coef.gate = 8 * view * BEATS + BEATS - 1;
+                    if (line.fault == FAULT_COEF_SHORT_BLOCK && view == line.fault_view && beat == BEATS - 2)
+                        coef.last = 1'b1;
+                    if (line.fault == FAULT_COEF_TLAST_MISSING && view == line.fault_view && beat == BEATS - 1)
+                        coef.last = 1'b0;
+                    if (line.fault == FAULT_COEF_TUSER_EXTRA && view == line.fault_view && beat == line.fault_beat)
+                        coef.user = 1'b1;
+                    if (line.fault == FAULT_COEF_TUSER_MISSING && view == 0 && beat == 0)
+                        coef.user = 1'b0;
+                    if (line.fault == FAULT_BOTH_TLAST && view == line.fault_view && beat == line.fault_beat)
+                        coef.last = 1'b1;
+                    coef_queue.push_back(coef);
+                end
+            end
+        endfunction
+
+        // The frame store stops sending a line, as it does after a reset
+        function void drop_line(input int id);
+            sample_beat_t samples_kept [$];
+            coef_beat_t   coefs_kept [$];
+
+            foreach (sample_queue[i])
+                if (sample_queue[i].line != id)
+                    samples_kept.push_back(sample_queue[i]);
+            foreach (coef_queue[i])
+                if (coef_queue[i].line != id)
+                    coefs_kept.push_back(coef_queue[i]);
+            sample_queue = samples_kept;
+            coef_queue   = coefs_kept;
+            if (coef_presenting && coef_current.user)
+                fail("bench: a dropped line leaves a start-of-block coefficient beat offered");
+        endfunction
+
+        function bit coef_gate_open(input coef_beat_t beat);
+            return sample_sent_line > beat.line || (sample_sent_line == beat.line && sample_sent_position >= beat.gate);
+        endfunction
+
+        task drive_streams();
+            forever begin
+                @(negedge vif.pix_clk);
+                if (!sample_presenting && sample_queue.size() != 0 && !sample_hold
+                    && $urandom_range(99, 0) >= sample_idle_pct) begin
+                    sample_current    = sample_queue.pop_front();
+                    sample_presenting = 1'b1;
+                end
+                vif.s_sample_tvalid = sample_presenting;
+                vif.s_sample_tdata  = sample_presenting ? sample_current.data : 32'bx;
+                vif.s_sample_tlast  = sample_presenting ? sample_current.last : 1'bx;
+                vif.s_sample_tuser  = sample_presenting ? sample_current.user : 1'bx;
+
+                if (!coef_presenting && coef_queue.size() != 0 && coef_gate_open(coef_queue[0])
+                    && $urandom_range(99, 0) >= coef_idle_pct) begin
+                    coef_current    = coef_queue.pop_front();
+                    coef_presenting = 1'b1;
+                end
+                vif.s_coef_tvalid = coef_presenting;
+                vif.s_coef_tdata  = coef_presenting ? coef_current.data : 64'bx;
+                vif.s_coef_tlast  = coef_presenting ? coef_current.last : 1'bx;
+                vif.s_coef_tuser  = coef_presenting ? coef_current.user : 1'bx;
+
+                vif.m_height_tready = !sink_force_low && ($urandom_range(99, 0) < sink_ready_pct);
+            end
+        endtask
+
+        // =====================================================================
+        // Sequencer model
+        // =====================================================================
+
+        seq_state_t seq_state   = SEQ_WAIT_QUIET;
+        psp_line    seq_line    = null;
+        bit         seq_aligned = 1'b0;
+        psp_line    expected_lines [$];
+
+        function void abandon_line();
+            if (seq_line.next_position >= 31 * BEATS) begin
+                if (!seq_line.in_pass31) begin
+                    seq_line.in_pass31 = 1'b1;
+                    expected_lines.push_back(seq_line);
+                end
+                seq_line.real_beats = seq_line.next_position - 31 * BEATS;
+            end
+            seq_line.abandoned = 1'b1;
+            seq_line.complete  = 1'b1;
+            seq_line           = null;
+            seq_state          = SEQ_WAIT_QUIET;
+            seq_aligned        = 1'b0;
+        endfunction
+
+        function void accept_beat(input sample_beat_t beat);
+            int pass;
+            int position;
+
+            position = seq_line.next_position;
+            pass     = position / BEATS;
+            if (beat.line != seq_line.id || beat.pass * BEATS + beat.beat != position)
+                fail($sformatf("bench: sequencer model lost its place (line %0d, pass %0d, beat %0d)",
+                               beat.line, beat.pass, beat.beat));
+            if (position == BEATS)
+                seq_aligned = 1'b1;
+            if (pass == 31) begin
+                if (!seq_line.in_pass31) begin
+                    seq_line.in_pass31 = 1'b1;
+                    expected_lines.push_back(seq_line);
+                end
+                seq_line.pass31_edge[position % BEATS] = vif.pix_edge;
+                seq_line.real_beats                    = position % BEATS + 1;
+            end
+            seq_line.next_position++;
+            if (seq_line.next_position == PSP_PASSES * BEATS) begin
+                seq_line.complete = 1'b1;
+                seq_line          = null;
+                seq_state         = SEQ_WAIT_AFTER_LINE;
+            end
+        endfunction
+
+        function void start_line(input sample_beat_t beat);
+            psp_line line;
+
+            if (!lines_by_id.exists(beat.line) || beat.pass != 0 || beat.beat != 0) begin
+                fail("bench: line start on a beat that is not beat 0 of pass 0");
+                return;
+            end
+            line               = lines_by_id[beat.line];
+            line.started_at    = $realtime;
+            line.next_position = 0;
+            seq_line           = line;
+            seq_state          = SEQ_IN_LINE;
+            accept_beat(beat);
+        endfunction
+
+        function void sample_transferred(input sample_beat_t beat);
+            int position;
+            bit sample_fault;
+            bit coef_fault;
+
+            sample_transfers++;
+            sample_sent_line     = beat.line;
+            sample_sent_position = beat.pass * BEATS + beat.beat;
+
+            if (seq_state == SEQ_IN_LINE) begin
+                position = seq_line.next_position;
+                if (beat.user === 1'b1) begin
+                    record_event(EVENT_SAMPLE_ERROR, 1'b1);
+                    abandon_line();
+                    start_line(beat);
+                    return;
+                end
+                sample_fault = (beat.last !== (position % BEATS == BEATS - 1));
+                coef_fault   = seq_line.coef_fault() && position == seq_line.fault_position();
+                if (coef_fault && seq_line.fault == FAULT_COEF_TUSER_MISSING && !seq_aligned)
+                    fail("bench: a missing coefficient tuser after lost alignment stalls the engine");
+                if (sample_fault || coef_fault) begin
+                    if (sample_fault)
+                        record_event(EVENT_SAMPLE_ERROR, 1'b1);
+                    if (coef_fault)
+                        record_event(EVENT_COEF_ERROR, 1'b1);
+                    abandon_line();
+                    return;
+                end
+                accept_beat(beat);
+            end else if (beat.user === 1'b1) begin
+                start_line(beat);
+            end else if (seq_state == SEQ_WAIT_AFTER_LINE) begin
+                record_event(EVENT_SAMPLE_ERROR, 1'b1);
+                seq_state = SEQ_WAIT_QUIET;
+            end
+        endfunction
+
+        // =====================================================================
+        // Configuration of a line
+        // =====================================================================
+
+        // The pixel domain may hold any version written within CONFIG_BOUND
+        // before the line started, or the newest one written before that.
+        function void choose_candidates(input psp_line line);
+            realtime window_end;
+            int      base;
+            int      first_enabled;
+
+            base = 0;
+            foreach (versions[i])
+                if (versions[i].written_at <= line.started_at - CONFIG_BOUND)
+                    base = i;
+
+            window_end = line.started_at + 4.0 * pix_period_ns * 1ns;
+            first_enabled = -1;
+            for (int i = 0; i < versions.size(); i++) begin
+                if (versions[i].written_at <= line.started_at)
+                    first_enabled = versions[i].enable ? i : -1;
+            end
+            if (first_enabled < 0) begin
+                foreach (versions[i]) begin
+                    if (versions[i].written_at > line.started_at && versions[i].enable) begin
+                        window_end = versions[i].written_at + CONFIG_BOUND;
+                        break;
+                    end
+                end
+            end
+
+            line.candidates.delete();
+            for (int i = base; i < versions.size(); i++)
+                if (versions[i].written_at <= window_end && versions[i].enable)
+                    line.candidates.push_back(versions[i]);
+            while (line.candidates.size() > 60)
+                void'(line.candidates.pop_front());
+            line.candidate_mask = (longint'(1) << line.candidates.size()) - 1;
+            line.config_chosen  = 1'b1;
+            if (line.candidates.size() == 0)
+                fail($sformatf("line %0d started while no written configuration enabled the engine", line.id));
+        endfunction
+
+        // =====================================================================
+        // Output sink and monitor
+        // =====================================================================
+
+        int      sink_ready_pct       = 100;
+        bit      sink_force_low       = 1'b0;
+        int      out_beat             = 0;
+        longint  out_offered_edge     = -1;
+        longint  last_stall_edge      = -1000000;
+        int      max_latency          = 0;
+        int      min_latency          = 1 << 30;
+        bit      track_line_cycles    = 1'b0;
+        longint  previous_line_start  = -1;
+        int      max_line_cycles      = 0;
+        int      output_lines         = 0;
+
+        task check_height_beat();
+            psp_line     line;
+            logic [23:0] expected [2];
+            logic [23:0] actual [2];
+            longint      kept;
+            int          latency;
+            bit          exact;
+
+            if (expected_lines.size() == 0) begin
+                fail($sformatf("height beat %h with no line due", vif.m_height_tdata));
+                return;
+            end
+            line     = expected_lines[0];
+
+            if (vif.m_height_tuser !== (out_beat == 0) || vif.m_height_tlast !== (out_beat == BEATS - 1))
+                fail($sformatf("line %0d beat %0d: tuser %b, tlast %b", line.id, out_beat, vif.m_height_tuser,
+                               vif.m_height_tlast));
+
+            if (out_beat == 0) begin
+                line.output_start_edge = out_offered_edge;
+                if (track_line_cycles && previous_line_start >= 0
+                    && out_offered_edge - previous_line_start > max_line_cycles)
+                    max_line_cycles = int'(out_offered_edge - previous_line_start);
+                previous_line_start = out_offered_edge;
+            end
+
+            actual[0] = vif.m_height_tdata[23:0];
+            actual[1] = vif.m_height_tdata[47:24];
+            if (out_beat < line.real_beats) begin
+                if (!line.config_chosen)
+                    choose_candidates(line);
+                kept = 0;
+                for (int k = 0; k < line.candidates.size(); k++) begin
+                    if (line.candidate_mask[k]) begin
+                        line.expected_pixel(2 * out_beat, line.candidates[k], iterations, expected[0]);
+                        line.expected_pixel(2 * out_beat + 1, line.candidates[k], iterations, expected[1]);
+                        if (expected[0] === actual[0] && expected[1] === actual[1])
+                            kept[k] = 1'b1;
+                    end
+                end
+                if (kept == 0 && line.candidate_mask != 0) begin
+                    for (int k = 0; k < line.candidates.size(); k++) begin
+                        if (line.candidate_mask[k]) begin
+                            line.expected_pixel(2 * out_beat, line.candidates[k], iterations, expected[0]);
+                            line.expected_pixel(2 * out_beat + 1, line.candidates[k], iterations, expected[1]);
+                            break;
+                        end
+                    end
+                    fail($sformatf("line %0d beat %0d: {confidence, height} %h %h, expected %h %h (%0d configurations tried)",
+                                   line.id, out_beat, actual[1], actual[0], expected[1], expected[0],
+                                   line.candidates.size()));
+                end
+                line.candidate_mask = kept;
+
+                latency = int'(out_offered_edge - line.pass31_edge[out_beat]);
+                exact   = last_stall_edge < line.pass31_edge[0] - 100;
+                if (latency > max_latency)
+                    max_latency = latency;
+                if (latency < min_latency)
+                    min_latency = latency;
+                if ((exact && latency != LATENCY) || latency < LATENCY)
+                    fail($sformatf("line %0d beat %0d: latency %0d cycles", line.id, out_beat, latency));
+            end else if (!line.complete) begin
+                fail($sformatf("line %0d beat %0d leaves before its last sample beat", line.id, out_beat));
+            end else if (actual[0] !== 24'h0 || actual[1] !== 24'h0) begin
+                fail($sformatf("line %0d filler beat %0d carries %h", line.id, out_beat, vif.m_height_tdata));
+            end
+
+            out_beat++;
+            if (out_beat == BEATS) begin
+                record_event(EVENT_LINE_DONE, 1'b1);
+                line_done_total++;
+                last_line_done_at = $realtime;
+                output_lines++;
+                out_beat = 0;
+                void'(expected_lines.pop_front());
+            end
+        endtask
+
+        // =====================================================================
+        // Stream rules and reset behaviour at the pixel ports
+        // =====================================================================
+
+        bit     checks_armed      = 1'b0;
+        bit     pix_in_reset      = 1'b0;
+        longint pix_release_edge  = -1000;
+        bit     pix_reset_seen    = 1'b0;
+        longint last_progress_edge = 0;
+
+        logic        previous_sample_stalled = 1'b0;
+        logic [33:0] previous_sample_payload;
+        logic        previous_coef_stalled = 1'b0;
+        logic [65:0] previous_coef_payload;
+        logic        previous_height_stalled = 1'b0;
+        logic [49:0] previous_height_payload;
+
+        task watch_pixel_ports();
+            logic sample_fire;
+            logic coef_fire;
+            logic height_fire;
+
+            forever begin
+                @(vif.pix_sample);
+                sample_fire = vif.s_sample_tvalid === 1'b1 && vif.s_sample_tready === 1'b1;
+                coef_fire   = vif.s_coef_tvalid === 1'b1 && vif.s_coef_tready === 1'b1;
+                height_fire = vif.m_height_tvalid === 1'b1 && vif.m_height_tready === 1'b1;
+
+                if (checks_armed) begin
+                    if ($isunknown({vif.s_sample_tready, vif.s_coef_tready, vif.m_height_tvalid}))
+                        fail($sformatf("unknown stream control: s_sample_tready %b, s_coef_tready %b, m_height_tvalid %b",
+                                       vif.s_sample_tready, vif.s_coef_tready, vif.m_height_tvalid));
+                    if (vif.m_height_tvalid === 1'b1 && $isunknown({vif.m_height_tdata, vif.m_height_tlast, vif.m_height_tuser}))
+                        fail($sformatf("unknown height beat %h", vif.m_height_tdata));
+
+                    // No transfer while in reset or before the synchronizer releases
+                    if (pix_in_reset || vif.pix_edge - pix_release_edge <= 3) begin
+                        if (vif.s_sample_tready !== 1'b0 || vif.s_coef_tready !== 1'b0)
+                            fail($sformatf("tready high %0d edges after the pixel reset", vif.pix_edge - pix_release_edge));
+                    end
+                    if (pix_in_reset && vif.m_height_tvalid !== 1'b0)
+                        fail("m_height_tvalid high during the pixel reset");
+
+                    // Payloads held while stalled
+                    if (previous_sample_stalled && !pix_reset_seen
+                        && (vif.s_sample_tvalid !== 1'b1 || {vif.s_sample_tdata, vif.s_sample_tlast, vif.s_sample_tuser} !== previous_sample_payload))
+                        fail("sample source changed a stalled beat");
+                    if (previous_coef_stalled && !pix_reset_seen
+                        && (vif.s_coef_tvalid !== 1'b1 || {vif.s_coef_tdata, vif.s_coef_tlast, vif.s_coef_tuser} !== previous_coef_payload))
+                        fail("coefficient source changed a stalled beat");
+                    if (previous_height_stalled && !pix_reset_seen) begin
+                        if (vif.m_height_tvalid !== 1'b1)
+                            fail("m_height_tvalid withdrawn before the transfer");
+                        else if ({vif.m_height_tdata, vif.m_height_tlast, vif.m_height_tuser} !== previous_height_payload)
+                            fail("height beat changed while stalled");
+                    end
+                end
+                previous_sample_stalled = vif.s_sample_tvalid === 1'b1 && !sample_fire;
+                previous_sample_payload = {vif.s_sample_tdata, vif.s_sample_tlast, vif.s_sample_tuser};
+                previous_coef_stalled   = vif.s_coef_tvalid === 1'b1 && !coef_fire;
+                previous_coef_payload   = {vif.s_coef_tdata, vif.s_coef_tlast, vif.s_coef_tuser};
+                previous_height_stalled = vif.m_height_tvalid === 1'b1 && !height_fire;
+                previous_height_payload = {vif.m_height_tdata, vif.m_height_tlast, vif.m_height_tuser};
+                pix_reset_seen          = 1'b0;
+
+                if (vif.m_height_tvalid === 1'b1 && vif.m_height_tready !== 1'b1)
+                    last_stall_edge = vif.pix_edge;
+                if (vif.m_height_tvalid === 1'b1 && out_offered_edge < 0)
+                    out_offered_edge = vif.pix_edge;
+
+                if (sample_fire) begin
+                    sample_presenting = 1'b0;
+                    sample_transferred(sample_current);
+                end
+                if (coef_fire)
+                    coef_presenting = 1'b0;
+                if (height_fire) begin
+                    check_height_beat();
+                    out_offered_edge = -1;
+                end
+                if (sample_fire || coef_fire || height_fire)
+                    last_progress_edge = vif.pix_edge;
+            end
+        endtask
+
+        // =====================================================================
+        // APB master
+        // =====================================================================
+
+        apb_request_t apb_requests [$];
+        apb_result_t  apb_results [$];
+        int           apb_issued    = 0;
+        int           apb_completed = 0;
+        bit           apb_active    = 1'b0;
+        bit           apb_access    = 1'b0;
+        apb_request_t apb_current;
+        int           apb_waits     = 0;
+        bit           apb_in_reset  = 1'b0;
+        longint       apb_release_edge = -1000;
+        int           status_running_expect = -1;
+        int           status_reset_expect   = -1;
+
+        function bit mapped(input logic [11:0] address);
+            return address[1:0] == 2'b00 && address <= REG_LINE_COUNT;
+        endfunction
+
+        // Read data is sampled one edge before the transfer completes
+        function void check_read(input logic [11:0] address, input logic [31:0] data, input realtime at);
+            logic [31:0] expected;
+            bit          must;
+            bit          may;
+            int          least;
+            int          most;
+
+            case (address)
+                REG_ID:         expected = ID_VALUE;
+                REG_CTRL:       expected = {31'b0, reg_ctrl[0]};
+                REG_IRQ_ENABLE: expected = {29'b0, reg_irq_enable[2:0]};
+                REG_RATIO:      expected = {16'b0, reg_ratio[15:0]};
+                REG_WEIGHT:     expected = {12'b0, reg_weight[19:0]};
+                REG_LINE_COUNT: begin
+                    line_count_range(at, least, most);
+                    if (data < least || data > most)
+                        fail($sformatf("LINE_COUNT reads %0d, expected %0d to %0d", data, least, most));
+                    return;
+                end
+                REG_IRQ_STATUS, REG_STATUS: begin
+                    for (int kind = 0; kind < 3; kind++) begin
+                        int position;
+
+                        // STATUS shows the two error bits one place higher
+                        if (address == REG_STATUS && kind == EVENT_LINE_DONE)
+                            continue;
+                        position = (address == REG_STATUS) ? kind + 1 : kind;
+                        irq_bit_range(kind, at, must, may);
+                        if ((must && data[position] !== 1'b1) || (!may && data[position] !== 1'b0))
+                            fail($sformatf("%s bit %0d reads %b", (address == REG_STATUS) ? "STATUS" : "IRQ_STATUS",
+                                           position, data[position]));
+                    end
+                    if (address == REG_IRQ_STATUS && data[31:3] !== 29'b0)
+                        fail($sformatf("IRQ_STATUS reads %h", data));
+                    if (address == REG_STATUS) begin
+                        if (data[31:4] !== 28'b0)
+                            fail($sformatf("STATUS reads %h", data));
+                        if (status_running_expect >= 0 && data[0] !== status_running_expect[0])
+                            fail($sformatf("STATUS.RUNNING reads %b", data[0]));
+                        if (status_reset_expect >= 0 && data[1] !== status_reset_expect[0])
+                            fail($sformatf("STATUS.PIXEL_RESET reads %b", data[1]));
+                    end
+                    return;
+                end
+                default:        expected = 32'h0;
+            endcase
+            if (data !== expected)
+                fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+        endfunction
+
+        function void apply_write(input logic [11:0] address, input logic [31:0] data, input realtime at);
+            case (address)
+                REG_CTRL: begin
+                    reg_ctrl = {31'b0, data[0]};
+                    add_version(at);
+                end
+                REG_IRQ_STATUS: begin
+                    for (int kind = 0; kind < 3; kind++)
+                        if (data[kind])
+                            bit_cleared_at[kind] = at;
+                    irq_inputs_changed_at = at;
+                end
+                REG_IRQ_ENABLE: begin
+                    reg_irq_enable        = {29'b0, data[2:0]};
+                    irq_inputs_changed_at = at;
+                end
+                REG_RATIO: begin
+                    reg_ratio = {16'b0, data[15:0]};
+                    add_version(at);
+                end
+                REG_WEIGHT: begin
+                    reg_weight = {12'b0, data[19:0]};
+                    add_version(at);
+                end
+                REG_LINE_COUNT: count_cleared_at = at;
+                default: ;
+            endcase
+        endfunction
+
+        task drive_apb();
+            forever begin
+                @(negedge vif.pclk);
+                if (apb_in_reset) begin
+                    vif.psel    = 1'b0;
+                    vif.penable = 1'b0;
+                end else if (apb_active && !apb_access) begin
+                    vif.penable = 1'b1;
+                    apb_access  = 1'b1;
+                end else if (!apb_active) begin
+                    if (apb_requests.size() != 0
+                        && (apb_requests[0].complete_at < 0 || apb_requests[0].complete_at - 2 <= vif.pclk_edge)) begin
+                        apb_current = apb_requests.pop_front();
+                        if (apb_current.complete_at >= 0 && apb_current.complete_at - 2 != vif.pclk_edge)
+                            fail("bench: timed APB transfer issued late");
+                        apb_active  = 1'b1;
+                        apb_access  = 1'b0;
+                        apb_waits   = 0;
+                        vif.psel    = 1'b1;
+                        vif.penable = 1'b0;
+                        vif.pwrite  = apb_current.write;
+                        vif.paddr   = apb_current.address;
+                        vif.pwdata  = apb_current.write ? apb_current.data : 32'bx;
+                    end else begin
+                        vif.psel    = 1'b0;
+                        vif.penable = 1'b0;
+                        vif.pwrite  = 1'bx;
+                        vif.paddr   = 12'bx;
+                        vif.pwdata  = 32'bx;
+                    end
+                end
+            end
+        endtask
+
+        task watch_apb_ports();
+            apb_result_t result;
+            bit          must;
+            bit          may;
+            bit          irq_must;
+            bit          irq_may;
+
+            forever begin
+                @(vif.pclk_sample);
+                if (vif.irq === 1'b1 && irq_previous !== 1'b1)
+                    irq_rise_edge = vif.pclk_edge;
+                irq_previous = vif.irq;
+
+                if (checks_armed) begin
+                    if ($isunknown({vif.pready, vif.irq}))
+                        fail($sformatf("unknown APB output: pready %b, irq %b", vif.pready, vif.irq));
+                    if ((apb_in_reset || vif.pclk_edge - apb_release_edge <= 3) && vif.pready !== 1'b0)
+                        fail($sformatf("pready high %0d edges after the APB reset", vif.pclk_edge - apb_release_edge));
+                    if (apb_in_reset && vif.irq !== 1'b0)
+                        fail("irq high during the APB reset");
+
+                    // irq is the registered OR of IRQ_STATUS and IRQ_ENABLE
+                    if (!apb_in_reset && vif.pclk_edge - apb_release_edge > 3
+                        && $realtime - irq_inputs_changed_at > 3.0 * pclk_period_ns * 1ns) begin
+                        irq_must = 1'b0;
+                        irq_may  = 1'b0;
+                        for (int kind = 0; kind < 3; kind++) begin
+                            if (reg_irq_enable[kind]) begin
+                                irq_bit_range(kind, $realtime - pclk_period_ns * 1ns, must, may);
+                                irq_must |= must;
+                                irq_bit_range(kind, $realtime, must, may);
+                                irq_may |= may;
+                            end
+                        end
+                        if ((irq_must && vif.irq !== 1'b1) || (!irq_may && vif.irq !== 1'b0))
+                            fail($sformatf("irq is %b", vif.irq));
+                    end
+                end
+
+                if (apb_active && apb_access && !apb_in_reset) begin
+                    if (vif.pready === 1'b1) begin
+                        if ($isunknown(vif.pslverr) || (!apb_current.write && $isunknown(vif.prdata)))
+                            fail($sformatf("unknown APB response: pslverr %b, prdata %h", vif.pslverr, vif.prdata));
+                        if (vif.pslverr !== !mapped(apb_current.address))
+                            fail($sformatf("pslverr %b at address %h", vif.pslverr, apb_current.address));
+                        if (apb_waits != 0 && vif.pclk_edge - apb_release_edge > 8)
+                            fail($sformatf("APB transfer at %h took %0d wait states", apb_current.address, apb_waits));
+                        if (apb_current.check && !apb_current.write)
+                            check_read(apb_current.address, vif.prdata, $realtime - pclk_period_ns * 1ns);
+                        if (apb_current.write && mapped(apb_current.address))
+                            apply_write(apb_current.address, apb_current.data, $realtime);
+                        result.data       = vif.prdata;
+                        result.error      = vif.pslverr;
+                        result.edge_index = vif.pclk_edge;
+                        result.aborted    = 1'b0;
+                        result.waits      = apb_waits;
+                        apb_results.push_back(result);
+                        apb_completed++;
+                        ->vif.apb_done;
+                        apb_active = 1'b0;
+                        apb_access = 1'b0;
+                    end else begin
+                        apb_waits++;
+                        if (apb_waits > 40) begin
+                            fail($sformatf("APB transfer at %h never completes", apb_current.address));
+                            result.aborted = 1'b1;
+                            apb_results.push_back(result);
+                            apb_completed++;
+                            ->vif.apb_done;
+                            apb_active = 1'b0;
+                            apb_access = 1'b0;
+                        end
+                    end
+                end
+            end
+        endtask
+
+        // Returns the result of one transfer. complete_at names the pclk edge
+        // at which it must complete, or is -1.
+        task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input longint complete_at, input bit check, output apb_result_t result);
+            apb_request_t request;
+            int           ticket;
+
+            request.write       = write;
+            request.address     = address;
+            request.data        = data;
+            request.complete_at = complete_at;
+            request.check       = check;
+            ticket              = apb_issued;
+            apb_issued++;
+            apb_requests.push_back(request);
+            while (apb_completed <= ticket)
+                @(vif.apb_done);
+            result = apb_results.pop_front();
+        endtask
+
+        task apb_write(input logic [11:0] address, input logic [31:0] data);
+            apb_result_t result;
+
+            apb_transfer(1'b1, address, data, -1, 1'b1, result);
+        endtask
+
+        task apb_read(input logic [11:0] address, output logic [31:0] data);
+            apb_result_t result;
+
+            apb_transfer(1'b0, address, 32'h0, -1, 1'b1, result);
+            data = result.data;
+        endtask
+
+        task apb_check(input logic [11:0] address);
+            logic [31:0] data;
+
+            apb_read(address, data);
+        endtask
+
+        // Background reads of every register, checked against the model
+        bit apb_background = 1'b0;
+
+        task run_apb_background();
+            logic [11:0] address;
+
+            forever begin
+                if (apb_background && !apb_in_reset && apb_requests.size() == 0 && !apb_active) begin
+                    address = 12'(4 * $urandom_range(9, 0));
+                    apb_check(address);
+                end
+                repeat ($urandom_range(60, 10)) @(negedge vif.pclk);
+            end
+        endtask
+
+        // =====================================================================
+        // Resets
+        // =====================================================================
+
+        function void pixel_reset_asserted();
+            pix_in_reset   = 1'b1;
+            pix_reset_seen = 1'b1;
+
+            // The running line and every pixel in flight are lost
+            seq_line    = null;
+            seq_state   = SEQ_WAIT_QUIET;
+            seq_aligned = 1'b0;
+            expected_lines.delete();
+            out_beat         = 0;
+            out_offered_edge = -1;
+
+            // Faults still inside the input slice may be lost with it
+            foreach (events[i])
+                if (events[i].kind != EVENT_LINE_DONE && events[i].at > $realtime - 8.0 * pix_period_ns * 1ns)
+                    events[i].certain = 1'b0;
+        endfunction
+
+        function void apb_reset_asserted();
+            apb_result_t aborted;
+
+            apb_in_reset = 1'b1;
+            reset_registers();
+            apb_reset_from.push_back($realtime);
+            if (apb_active) begin
+                aborted.data       = 32'h0;
+                aborted.error      = 1'b1;
+                aborted.edge_index = vif.pclk_edge;
+                aborted.aborted    = 1'b1;
+                aborted.waits      = 0;
+                apb_results.push_back(aborted);
+                apb_completed++;
+                ->vif.apb_done;
+                apb_active = 1'b0;
+                apb_access = 1'b0;
+            end
+        endfunction
+
+        function void apb_reset_released();
+            apb_in_reset     = 1'b0;
+            apb_release_edge = vif.pclk_edge;
+            apb_reset_to.push_back($realtime);
+            count_cleared_at = $realtime;
+            for (int kind = 0; kind < 3; kind++)
+                bit_cleared_at[kind] = $realtime;
+            irq_inputs_changed_at = $realtime;
+            add_version($realtime);
+        endfunction
+
+        // Resets reach the design half a nanosecond after a falling edge of
+        // pix_clk, away from every edge of both clocks. which: 1 pixel,
+        // 2 APB, 3 both.
+        task pulse_reset(input int which, input realtime length);
+            @(negedge vif.pix_clk);
+            #(0.25ns);
+            if (which[0])
+                vif.pix_rst_n = 1'b0;
+            if (which[1])
+                vif.presetn = 1'b0;
+            #(0.25ns);
+            if (which[0])
+                pixel_reset_asserted();
+            if (which[1])
+                apb_reset_asserted();
+
+            #(length - 0.25ns);
+            if (which[0])
+                vif.pix_rst_n = 1'b1;
+            if (which[1])
+                vif.presetn = 1'b1;
+            #(0.25ns);
+            if (which[0]) begin
+                pix_in_reset     = 1'b0;
+                pix_release_edge = vif.pix_edge;
+            end
+            if (which[1])
+                apb_reset_released();
+        endtask
+
+        // =====================================================================
+        // Test steps
+        // =====================================================================
+
+        function logic [19:0] random_weight();
+            return {4'($urandom_range(11, 6)), 16'($urandom_range(2048, 128))};
+        endfunction
+
+        function logic [15:0] random_ratio();
+            return 16'($urandom_range(16'hF000, 16'h1000));
+        endfunction
+
+        task configure(input logic enable, input logic [15:0] ratio, input logic [19:0] weight);
+            apb_write(REG_RATIO, {16'b0, ratio});
+            apb_write(REG_WEIGHT, {12'b0, weight});
+            apb_write(REG_CTRL, {31'b0, enable});
+        endtask
+
+        task wait_ns(input real ns);
+            #(ns * 1ns);
+        endtask
+
+        task wait_pix(input int cycles);
+            repeat (cycles) @(posedge vif.pix_clk);
+        endtask
+
+        // Until the sample source has transferred the beat at pass, beat of a line
+        task wait_position(input int id, input int pass, input int beat);
+            while (!(sample_sent_line > id || (sample_sent_line == id && sample_sent_position >= pass * BEATS + beat)))
+                @(posedge vif.pix_clk);
+        endtask
+
+        // Until every queued beat has gone and every expected line has left
+        task wait_idle();
+            do
+                @(posedge vif.pix_clk);
+            while (sample_queue.size() != 0 || sample_presenting || coef_queue.size() != 0 || coef_presenting
+                   || seq_line != null || expected_lines.size() != 0);
+            wait_pix(20);
+        endtask
+
+        // The run starts with both resets held for their minimum length.
+        // From a random start state a register takes its reset value only
+        // at the first clock edge in simulation, so the checks start after
+        // two edges of each clock.
+        task start_run();
+            sample_hold = 1'b1;
+            pixel_reset_asserted();
+            apb_reset_asserted();
+            #(RESET_MIN / 2);
+            checks_armed = 1'b1;
+            #(RESET_MIN / 2 - 0.25ns);
+            vif.pix_rst_n = 1'b1;
+            vif.presetn   = 1'b1;
+            #(0.25ns);
+            pix_in_reset     = 1'b0;
+            pix_release_edge = vif.pix_edge;
+            apb_reset_released();
+        endtask
+
+        task clear_irq_status();
+            apb_write(REG_IRQ_STATUS, 32'h7);
+        endtask
+
+        task progress_watchdog();
+            forever begin
+                @(negedge vif.pix_clk);
+                if (vif.pix_edge - last_progress_edge > 30000 && !pix_in_reset
+                    && (sample_queue.size() != 0 || sample_presenting || expected_lines.size() != 0)
+                    && !sample_hold) begin
+                    fail($sformatf("no stream transfer for %0d cycles (line %0d, sample queue %0d, lines due %0d)",
+                                   vif.pix_edge - last_progress_edge, seq_line == null ? -1 : seq_line.id,
+                                   sample_queue.size(), expected_lines.size()));
+                    finish_bench();
+                end
+            end
+        endtask
+
+        // =====================================================================
+        // Tests
+        // =====================================================================
+
+        // ---------------------------------------------------------------------
+        // Sustained workload
+        // ---------------------------------------------------------------------
+
+        task test_workload();
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(300);
+            track_line_cycles = 1'b1;
+            for (int i = 0; i < 4; i++)
+                send_line(new_line(15, 10));
+            apb_background = 1'b1;
+            sample_hold    = 1'b0;
+            wait_idle();
+            apb_background = 1'b0;
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+            apb_check(REG_IRQ_STATUS);
+
+            $display("FIGURE line_cycles %0d", max_line_cycles);
+            $display("FIGURE latency_cycles %0d", max_latency);
+            if (max_line_cycles != LINE_CYCLES)
+                fail($sformatf("lines start %0d cycles apart, expected %0d", max_line_cycles, LINE_CYCLES));
+            if (max_latency != LATENCY || min_latency != LATENCY)
+                fail($sformatf("latency %0d to %0d cycles, expected %0d", min_latency, max_latency, LATENCY));
+            if (output_lines != 4)
+                fail($sformatf("%0d lines left, expected 4", output_lines));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Random stalls on all three streams
+        // ---------------------------------------------------------------------
+
+        bit stalls_running = 1'b0;
+
+        task vary_stalls();
+            int choice;
+
+            while (stalls_running) begin
+                choice          = $urandom_range(5, 0);
+                sink_ready_pct  = (choice == 0) ? 0 : (choice == 1) ? 20 : (choice == 2) ? 50 : (choice < 5) ? 80 : 100;
+                sample_idle_pct = $urandom_range(60, 0);
+                coef_idle_pct   = $urandom_range(70, 0);
+                wait_pix($urandom_range(400, 10));
+            end
+            sink_ready_pct  = 100;
+            sample_idle_pct = 0;
+            coef_idle_pct   = 0;
+        endtask
+
+        task test_stalls();
+            int lines_before;
+
+            // Random stalls on the three streams
+            configure(1'b1, random_ratio(), random_weight());
+            for (int i = 0; i < 4; i++)
+                send_line(new_line(10, 10));
+            apb_background = 1'b1;
+            stalls_running = 1'b1;
+            fork
+                vary_stalls();
+            join_none
+            sample_hold = 1'b0;
+            wait_idle();
+            stalls_running = 1'b0;
+            apb_background = 1'b0;
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+            if (output_lines != 4)
+                fail($sformatf("%0d lines left after random stalls, expected 4", output_lines));
+
+            // Output stalls at every beat of the pass-31 output
+            lines_before = output_lines;
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(400);
+            for (int i = 0; i < 8; i++)
+                send_line(new_line(10, 10));
+            pattern_running = 1'b1;
+            fork
+                run_stall_pattern(lines_before);
+            join_none
+            wait_idle();
+            pattern_running = 1'b0;
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+            if (output_lines - lines_before != 8)
+                fail($sformatf("%0d lines left after output stalls, expected 8", output_lines - lines_before));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Output stalls at every beat around pass 31
+        // ---------------------------------------------------------------------
+
+        // Line n stalls the beats whose index is n modulo 8, for one to four
+        // cycles, so that across eight lines a stall starts at every beat while
+        // the reads of pass 31 are in flight. Line 7 also stalls for 300 cycles
+        // at beat 247, across the start of the next line.
+        bit pattern_running = 1'b0;
+
+        task run_stall_pattern(input int first_line);
+            int remaining;
+            int stalled_beat;
+            int stalled_line;
+            int phase;
+
+            remaining    = 0;
+            stalled_beat = -1;
+            stalled_line = -1;
+            while (pattern_running) begin
+                @(posedge vif.pix_clk);
+                #1ns;
+                phase = (output_lines - first_line) % 8;
+                if (remaining == 0 && vif.m_height_tvalid === 1'b1 && out_beat % 8 == phase
+                    && (out_beat != stalled_beat || output_lines != stalled_line)) begin
+                    stalled_beat = out_beat;
+                    stalled_line = output_lines;
+                    remaining    = 1 + (out_beat / 8) % 4;
+                    if (phase == 7 && out_beat == 247)
+                        remaining = 300;
+                end
+                sink_force_low = remaining > 0;
+                if (remaining > 0)
+                    remaining--;
+            end
+            sink_force_low = 1'b0;
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Framing faults
+        // ---------------------------------------------------------------------
+
+        // A faulty line and a good line after it. With cut set the frame store
+        // stops the faulty line after the faulty beat, otherwise it sends the
+        // rest, which the engine must drop without a further error.
+        task fault_case(input fault_t fault, input int pass, input int view, input int beat, input bit cut,
+                        input int stale_next, input int expect_lines);
+            psp_line faulty;
+            psp_line next;
+            int      lines_before;
+            int      errors_before;
+            int      errors_after;
+
+            lines_before  = output_lines;
+            errors_before = 0;
+            errors_after  = 0;
+            foreach (events[i])
+                errors_before += (events[i].kind != EVENT_LINE_DONE);
+
+            faulty                 = new_line(10, 10);
+            faulty.fault           = fault;
+            faulty.fault_pass      = pass;
+            faulty.fault_view      = view;
+            faulty.fault_beat      = beat;
+            faulty.cut_after_fault = cut;
+            next                   = new_line(10, 10);
+            next.stale_coef_beats  = stale_next;
+            send_line(faulty);
+            send_line(next);
+            sample_hold = 1'b0;
+
+            // Errors raised by the dropped remains of the line would show here
+            if (!cut && fault != FAULT_EARLY_TUSER) begin
+                wait_position(faulty.id, faulty.fault_position() / BEATS + 1, 100);
+                wait_ns(500);
+                clear_irq_status();
+            end
+
+            wait_idle();
+            wait_ns(500);
+            apb_check(REG_IRQ_STATUS);
+            apb_check(REG_STATUS);
+            clear_irq_status();
+
+            foreach (events[i])
+                errors_after += (events[i].kind != EVENT_LINE_DONE);
+            if (errors_after == errors_before)
+                fail($sformatf("bench: fault %s raised no error in the model", fault.name()));
+            if (output_lines - lines_before != expect_lines)
+                fail($sformatf("fault %s: %0d lines left, expected %0d", fault.name(), output_lines - lines_before,
+                               expect_lines));
+        endtask
+
+        task test_framing();
+            psp_line good;
+            int      lines_before;
+
+            configure(1'b1, random_ratio(), random_weight());
+            apb_write(REG_IRQ_ENABLE, 32'h6);
+
+            fault_case(FAULT_SAMPLE_TLAST_EARLY, 0, 0, 10, 1'b0, 0, 1);
+            fault_case(FAULT_SAMPLE_TLAST_MISSING, 13, 0, 255, 1'b1, 0, 1);
+            fault_case(FAULT_SAMPLE_TLAST_EARLY, 31, 0, 100, 1'b0, 0, 2);
+            fault_case(FAULT_SAMPLE_TLAST_MISSING, 31, 0, 255, 1'b1, 0, 2);
+            fault_case(FAULT_EARLY_TUSER, 20, 0, 100, 1'b0, 0, 1);
+            fault_case(FAULT_EARLY_TUSER, 31, 0, 50, 1'b0, 0, 2);
+            fault_case(FAULT_COEF_SHORT_BLOCK, 0, 2, 0, 1'b1, 0, 1);
+            fault_case(FAULT_COEF_TLAST_MISSING, 0, 0, 0, 1'b1, 0, 1);
+            fault_case(FAULT_COEF_TUSER_EXTRA, 0, 1, 0, 1'b1, 0, 1);
+            fault_case(FAULT_COEF_TUSER_MISSING, 0, 0, 0, 1'b1, 0, 1);
+            fault_case(FAULT_BOTH_TLAST, 0, 3, 30, 1'b1, 5, 1);
+
+            // A beat without tuser after a line that ended normally
+            lines_before = output_lines;
+            good = new_line(10, 10);
+            good.extra_beats_after = 3;
+            send_line(good);
+            send_line(new_line(10, 10));
+            wait_idle();
+            wait_ns(500);
+            apb_check(REG_IRQ_STATUS);
+            apb_check(REG_STATUS);
+            if (output_lines - lines_before != 2)
+                fail($sformatf("extra beats after a line: %0d lines left, expected 2", output_lines - lines_before));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Coefficient faults and pixel resets in each view
+        // ---------------------------------------------------------------------
+
+        task test_coef_faults();
+            psp_line line;
+            fault_t  kinds [4];
+            int      pass;
+            int      lines_before;
+
+            kinds[0] = FAULT_COEF_SHORT_BLOCK;
+            kinds[1] = FAULT_COEF_TLAST_MISSING;
+            kinds[2] = FAULT_COEF_TUSER_EXTRA;
+            kinds[3] = FAULT_COEF_SHORT_BLOCK;
+            configure(1'b1, random_ratio(), random_weight());
+
+            // A line abandoned in pass 0 before its blocks are offered
+            fault_case(FAULT_SAMPLE_TLAST_EARLY, 0, 0, 77, 1'b0, 0, 1);
+
+            for (int view = 0; view < PSP_VIEWS; view++) begin
+                fault_case(kinds[view], 0, view, 17, view % 2 == 0, 0, 1);
+
+                // Pixel reset inside the view, then a line on the register values
+                configure(1'b1, random_ratio(), random_weight());
+                wait_ns(400);
+                lines_before = output_lines;
+                line = new_line(10, 10);
+                send_line(line);
+                sample_hold = 1'b0;
+                pass = (view == 0) ? 0 : 8 * view + $urandom_range(7, 0);
+                wait_position(line.id, pass, $urandom_range(200, 20));
+                pulse_reset(1, RESET_MIN);
+                if (view % 2 == 1)
+                    drop_line(line.id);
+                send_line(new_line(10, 10));
+                wait_idle();
+                if (output_lines - lines_before != 1)
+                    fail($sformatf("pixel reset in view %0d: %0d lines left, expected 1", view,
+                                   output_lines - lines_before));
+            end
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Each reset alone and both together
+        // ---------------------------------------------------------------------
+
+        task expect_register_values();
+            apb_check(REG_ID);
+            apb_check(REG_CTRL);
+            apb_check(REG_IRQ_ENABLE);
+            apb_check(REG_RATIO);
+            apb_check(REG_WEIGHT);
+            apb_check(REG_LINE_COUNT);
+            apb_check(REG_IRQ_STATUS);
+        endtask
+
+        // One line with a reset of the given kind at a random point inside it.
+        // The line gives no output when the pixel side is reset.
+        task reset_during_line(input int which, input bit drop);
+            psp_line     line;
+            apb_result_t result;
+
+            line = new_line(10, 10);
+            send_line(line);
+            sample_hold = 1'b0;
+            wait_position(line.id, $urandom_range(30, 1), $urandom_range(255, 0));
+            if (which == 1) begin
+                // A register access that runs across the pixel reset
+                fork
+                    apb_transfer(1'b0, REG_RATIO, 32'h0, -1, 1'b1, result);
+                join_none
+                wait_ns($urandom_range(20, 0));
+            end
+            pulse_reset(which, RESET_MIN);
+            if (drop && which[0])
+                drop_line(line.id);
+        endtask
+
+        // An access in the first APB cycle after presetn rises
+        task apb_reset_with_first_access(input logic [31:0] irq_enable);
+            apb_result_t result;
+            psp_line     line;
+
+            line = new_line(10, 10);
+            send_line(line);
+            sample_hold = 1'b0;
+            wait_position(line.id, $urandom_range(20, 2), $urandom_range(255, 0));
+            fork
+                begin
+                    while (!apb_in_reset)
+                        @(vif.pclk_sample);
+                    apb_transfer(1'b1, REG_IRQ_ENABLE, irq_enable, -1, 1'b1, result);
+                end
+            join_none
+            pulse_reset(2, RESET_MIN);
+            wait_ns(200);
+
+            // Registers are at reset values while the line finishes on its copy
+            apb_check(REG_LINE_COUNT);
+            apb_check(REG_CTRL);
+            apb_check(REG_RATIO);
+            apb_check(REG_WEIGHT);
+            apb_check(REG_IRQ_ENABLE);
+        endtask
+
+        // With ENABLE at 0 in the pixel domain a waiting line takes at most the
+        // two beats of the input slice
+        task expect_engine_stopped(input int cycles);
+            longint count_before;
+
+            if (sample_presenting ? !sample_current.user : (sample_queue.size() == 0 || !sample_queue[0].user))
+                fail("bench: the stream does not start with a line start");
+            count_before = sample_transfers;
+            sample_hold = 1'b0;
+            wait_pix(cycles);
+            if (sample_transfers - count_before > 2)
+                fail($sformatf("%0d sample beats taken with ENABLE at 0", sample_transfers - count_before));
+        endtask
+
+        task test_reset_alone();
+            int lines_before;
+
+            // Both resets together at their minimum length start the run
+            expect_register_values();
+            apb_check(REG_STATUS);
+            configure(1'b1, random_ratio(), random_weight());
+            apb_write(REG_IRQ_ENABLE, 32'h1);
+            wait_ns(400);
+            send_line(new_line(10, 10));
+            sample_hold = 1'b0;
+            wait_idle();
+
+            // Pixel reset alone inside a line, with an APB access across it.
+            // The next line runs on the register values.
+            lines_before = output_lines;
+            reset_during_line(1, 1'b0);
+            send_line(new_line(10, 10));
+            wait_idle();
+            expect_register_values();
+            if (output_lines - lines_before != 1)
+                fail($sformatf("pixel reset: %0d lines left, expected 1", output_lines - lines_before));
+
+            // APB reset alone inside a line, twice, with an access in its
+            // first cycle after. The line finishes on its copies, and the
+            // engine then runs on the reset values once enabled.
+            for (int i = 0; i < 2; i++) begin
+                lines_before = output_lines;
+                apb_reset_with_first_access(32'h3);
+                wait_idle();
+                wait_ns(500);
+                apb_check(REG_LINE_COUNT);
+                apb_check(REG_IRQ_STATUS);
+                send_line(new_line(10, 10));
+                expect_engine_stopped(2000);
+                apb_write(REG_CTRL, 32'h1);
+                wait_idle();
+                if (output_lines - lines_before != 2)
+                    fail($sformatf("APB reset: %0d lines left, expected 2", output_lines - lines_before));
+                configure(1'b1, random_ratio(), random_weight());
+                wait_ns(400);
+            end
+
+            // Both resets together inside a line
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(400);
+            lines_before = output_lines;
+            reset_during_line(3, 1'b1);
+            wait_ns(300);
+            expect_register_values();
+            send_line(new_line(10, 10));
+            expect_engine_stopped(1000);
+            configure(1'b1, random_ratio(), random_weight());
+            wait_idle();
+            if (output_lines - lines_before != 1)
+                fail($sformatf("both resets: %0d lines left, expected 1", output_lines - lines_before));
+
+            // A long pixel reset shows in STATUS, and RUNNING follows the line
+            wait_ns(1000);
+            status_running_expect = 0;
+            status_reset_expect   = 0;
+            apb_check(REG_STATUS);
+            fork
+                pulse_reset(1, 2000ns);
+            join_none
+            wait_ns(600);
+            status_reset_expect = 1;
+            apb_check(REG_STATUS);
+            wait_ns(2000);
+            status_reset_expect = 0;
+            apb_check(REG_STATUS);
+            send_line(new_line(10, 10));
+            sample_hold = 1'b0;
+            wait_position(next_line_id - 1, 10, 0);
+            status_running_expect = 1;
+            apb_check(REG_STATUS);
+            status_running_expect = -1;
+            status_reset_expect   = -1;
+            wait_idle();
+            wait_ns(500);
+            expect_register_values();
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Resets against events
+        // ---------------------------------------------------------------------
+
+        // A reset of one side between lines, after the given number of line
+        // ends since LINE_COUNT was cleared, must neither add nor drop one
+        task reset_between_lines(input int which, input int lines);
+            apb_write(REG_LINE_COUNT, 32'h0);
+            clear_irq_status();
+            for (int i = 0; i < lines; i++)
+                send_line(new_line(10, 10));
+            sample_hold = 1'b0;
+            wait_idle();
+            wait_ns(500);
+            expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, lines, "line count before the reset");
+            pulse_reset(which, RESET_MIN);
+            wait_ns(800);
+            expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, which[1] ? 0 : lines,
+                        $sformatf("%s reset after %0d line ends", which[1] ? "APB" : "pixel", lines));
+            expect_read(REG_IRQ_STATUS, 32'h7, which[1] ? 32'h0 : 32'h1,
+                        $sformatf("%s reset after %0d line ends", which[1] ? "APB" : "pixel", lines));
+            if (which[1]) begin
+                send_line(new_line(10, 10));
+                expect_engine_stopped(1000);
+            end
+            configure(1'b1, random_ratio(), random_weight());
+            wait_idle();
+            wait_ns(400);
+        endtask
+
+        // A framing fault, then a pixel reset the given number of cycles
+        // after the faulty beat was taken
+        task reset_after_fault(input fault_t fault, input int cycles);
+            psp_line line;
+
+            line                 = new_line(10, 10);
+            line.fault           = fault;
+            line.fault_pass      = 0;
+            line.fault_view      = 0;
+            line.fault_beat      = (fault == FAULT_SAMPLE_TLAST_EARLY) ? 3 : 5;
+            line.cut_after_fault = 1'b1;
+            send_line(line);
+            sample_hold = 1'b0;
+            wait_position(line.id, line.fault_position() / BEATS, line.fault_position() % BEATS);
+            wait_ns(cycles * pix_period_ns);
+            pulse_reset(1, RESET_MIN);
+            wait_ns(800);
+            apb_check(REG_IRQ_STATUS);
+            apb_check(REG_STATUS);
+            clear_irq_status();
+            wait_ns(400);
+        endtask
+
+        task test_reset_events();
+            psp_line line;
+            longint  count_before;
+            int      distances [7];
+
+            configure(1'b1, random_ratio(), random_weight());
+            apb_write(REG_IRQ_ENABLE, 32'h7);
+            wait_ns(400);
+
+            // Each reset alone after an odd and an even number of line ends
+            reset_between_lines(1, 1);
+            reset_between_lines(1, 2);
+            reset_between_lines(2, 1);
+            apb_write(REG_IRQ_ENABLE, 32'h7);
+            reset_between_lines(2, 2);
+            apb_write(REG_IRQ_ENABLE, 32'h7);
+            apb_write(REG_LINE_COUNT, 32'h0);
+            clear_irq_status();
+
+            // Pixel reset with the last beat of a line held, then one, two
+            // and four cycles after the beat is taken
+            for (int d = 0; d < 4; d++) begin
+                line = new_line(10, 10);
+                send_line(line);
+                send_line(new_line(10, 10));
+                wait_position(line.id, 31, 250);
+                do begin
+                    @(posedge vif.pix_clk);
+                    #1ns;
+                end while (!(out_beat == BEATS - 1 && vif.m_height_tvalid === 1'b1));
+                sink_force_low = 1'b1;
+                wait_pix(10);
+                count_before = line_done_total;
+                if (line_done_total != count_before || out_beat != BEATS - 1)
+                    fail("bench: the last beat of the line was not held");
+                if (d > 0) begin
+                    sink_force_low = 1'b0;
+                    while (line_done_total == count_before)
+                        @(posedge vif.pix_clk);
+                    #1ns;
+                    sink_force_low = 1'b1;
+                    wait_ns((d - 1) * (d - 1) * pix_period_ns);
+                end
+                pulse_reset(1, RESET_MIN);
+                sink_force_low = 1'b0;
+                drop_line(line.id + 1);
+                wait_ns(600);
+                apb_check(REG_LINE_COUNT);
+                apb_check(REG_IRQ_STATUS);
+                expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, (d == 0) ? 32'h0 : 32'h1,
+                            $sformatf("pixel reset %0d after a line end", d));
+                apb_write(REG_LINE_COUNT, 32'h0);
+                clear_irq_status();
+                wait_ns(400);
+            end
+
+            // Pixel reset at several distances after a framing fault
+            distances = '{0, 1, 2, 4, 8, 16, 64};
+            foreach (distances[d])
+                reset_after_fault(FAULT_SAMPLE_TLAST_EARLY, distances[d]);
+            reset_after_fault(FAULT_COEF_TUSER_EXTRA, 0);
+            reset_after_fault(FAULT_COEF_TUSER_EXTRA, 16);
+
+            // A pixel reset alone raises nothing
+            pulse_reset(1, RESET_MIN);
+            wait_ns(800);
+            expect_read(REG_IRQ_STATUS, 32'h7, 32'h0, "pixel reset alone");
+            expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, 32'h0, "pixel reset alone");
+            send_line(new_line(10, 10));
+            wait_idle();
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Resets in each cycle of a configuration transfer
+        // ---------------------------------------------------------------------
+
+        // Starts a write and places a reset k pclk cycles after it completes
+        task reset_in_transfer(input int which, input logic [11:0] address, input logic [31:0] data,
+                               input int k);
+            apb_result_t result;
+
+            apb_transfer(1'b1, address, data, -1, 1'b1, result);
+            while (vif.pclk_edge < result.edge_index + k)
+                @(posedge vif.pclk);
+            pulse_reset(which, RESET_MIN);
+        endtask
+
+        task test_config_resets();
+            psp_line line;
+            int      lines_before;
+
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(400);
+
+            // Pixel reset: the next line runs on the newest register values
+            for (int k = 0; k < 12; k++) begin
+                lines_before = output_lines;
+                sample_hold = 1'b1;
+                reset_in_transfer(1, (k % 2 == 0) ? REG_RATIO : REG_WEIGHT,
+                                  (k % 2 == 0) ? {16'b0, random_ratio()} : {12'b0, random_weight()}, k);
+                wait_ns(400);
+                send_line(new_line(10, 10));
+                sample_hold = 1'b0;
+                wait_idle();
+                if (output_lines - lines_before != 1)
+                    fail($sformatf("pixel reset %0d cycles into a transfer: %0d lines left", k,
+                                   output_lines - lines_before));
+            end
+
+            // APB reset: the engine stops, and restarts on the reset values
+            for (int k = 0; k < 12; k++) begin
+                lines_before = output_lines;
+                sample_hold = 1'b1;
+                reset_in_transfer(2, (k % 3 == 0) ? REG_CTRL : (k % 3 == 1) ? REG_RATIO : REG_WEIGHT,
+                                  (k % 3 == 0) ? 32'h1 : (k % 3 == 1) ? {16'b0, random_ratio()} : {12'b0, random_weight()},
+                                  k);
+                wait_ns(400);
+                line = new_line(10, 10);
+                send_line(line);
+                expect_engine_stopped(200);
+                apb_write(REG_CTRL, 32'h1);
+                if (k % 4 == 3) begin
+                    wait_idle();
+                    if (output_lines - lines_before != 1)
+                        fail($sformatf("APB reset %0d cycles into a transfer: %0d lines left", k,
+                                       output_lines - lines_before));
+                end else begin
+                    wait_position(line.id, 0, 40);
+                    pulse_reset(1, RESET_MIN);
+                    drop_line(line.id);
+                    wait_ns(400);
+                end
+                configure(1'b1, random_ratio(), random_weight());
+            end
+
+            // Both together, each followed by a line on new values
+            for (int k = 0; k < 12; k += 4) begin
+                lines_before = output_lines;
+                sample_hold = 1'b1;
+                reset_in_transfer(3, REG_RATIO, {16'b0, random_ratio()}, k);
+                wait_ns(400);
+                configure(1'b1, random_ratio(), random_weight());
+                wait_ns(400);
+                send_line(new_line(10, 10));
+                sample_hold = 1'b0;
+                wait_idle();
+                if (output_lines - lines_before != 1)
+                    fail($sformatf("both resets %0d cycles into a transfer: %0d lines left", k,
+                                   output_lines - lines_before));
+            end
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Register accesses that meet hardware events
+        // ---------------------------------------------------------------------
+
+        realtime last_line_done_at = 0.0;
+        longint  irq_rise_edge     = -1;
+        bit      irq_previous      = 1'b0;
+
+        function longint pclk_edge_after(input realtime at);
+            return longint'($ceil((at - pclk_phase_ns * 1ns) / (pclk_period_ns * 1ns))) + 1;
+        endfunction
+
+        // Back-to-back reads of one register around the end of the current
+        // line, from the pclk edge first_edge on. Returns the first sampling edge
+        // at which the read shows the event, relative to the line-done edge.
+        task read_around_line_end(input psp_line line, input logic [11:0] address, input int shift,
+                                  output int first_new);
+            apb_result_t result;
+            realtime     tlast_at;
+            longint      predicted;
+            longint      done_edge;
+            logic [31:0] first_value;
+            longint      sampled [$];
+            logic [31:0] values [$];
+
+            wait_position(line.id, 31, 255);
+            tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
+            predicted = pclk_edge_after(tlast_at);
+            for (int i = 0; i < 16; i++) begin
+                apb_transfer(1'b0, address, 32'h0, predicted - 12 + shift + 2 * i, 1'b0, result);
+                sampled.push_back(result.edge_index - 1);
+                values.push_back(result.data);
+            end
+            done_edge = pclk_edge_after(last_line_done_at);
+            first_new = 1000;
+            for (int i = 0; i < values.size(); i++) begin
+                if (values[i] !== values[0]) begin
+                    first_new = int'(sampled[i] - done_edge);
+                    break;
+                end
+            end
+            if (first_new == 1000)
+                fail($sformatf("register %h did not change around the end of line %0d", address, line.id));
+        endtask
+
+        // One transfer completing offset edges after the line-done edge
+        task access_at_line_end(input psp_line line, input bit write, input logic [11:0] address,
+                                input logic [31:0] data, input int offset);
+            apb_result_t result;
+            realtime     tlast_at;
+            longint      predicted;
+
+            wait_position(line.id, 31, 255);
+            tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
+            predicted = pclk_edge_after(tlast_at);
+            apb_transfer(write, address, data, predicted + offset, 1'b0, result);
+            while (!(line_done_total > 0 && last_line_done_at > tlast_at - 1ns))
+                @(posedge vif.pix_clk);
+            if (pclk_edge_after(last_line_done_at) != predicted)
+                fail($sformatf("line %0d ended at an unpredicted edge", line.id));
+        endtask
+
+        task expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                         input string what);
+            apb_result_t result;
+
+            apb_transfer(1'b0, address, 32'h0, -1, 1'b0, result);
+            if ((result.data & mask) !== expected)
+                fail($sformatf("%s: register %h reads %h", what, address, result.data));
+        endtask
+
+        task test_register_events();
+            psp_line lines [8];
+            int      count_offset [2];
+            int      count_first;
+            int      irq_first;
+            psp_line line;
+            longint  count_before;
+
+            configure(1'b1, random_ratio(), random_weight());
+            apb_write(REG_IRQ_ENABLE, 32'h1);
+            wait_ns(400);
+
+            // Back-to-back lines end every 4,096 pclk cycles at the same phase
+            for (int i = 0; i < 8; i++) begin
+                lines[i] = new_line(10, 10);
+                send_line(lines[i]);
+            end
+            sample_hold = 1'b0;
+
+            // Learn the edge at which LINE_COUNT counts, and irq rises
+            for (int i = 0; i < 2; i++) begin
+                wait_position(lines[i].id, 20, 0);
+                clear_irq_status();
+                read_around_line_end(lines[i], REG_LINE_COUNT, i, count_offset[i]);
+            end
+            count_first = (count_offset[0] < count_offset[1]) ? count_offset[0] : count_offset[1];
+            irq_first   = int'(irq_rise_edge - pclk_edge_after(last_line_done_at));
+            $display("NOTE LINE_COUNT first reads the event %0d edges after the line-done edge, irq rises %0d after",
+                     count_first, irq_first);
+
+            // The edges at which LINE_COUNT and IRQ_STATUS take the event
+            for (int i = 2; i < 8; i++) begin
+                int   offset;
+                logic expected;
+
+                wait_position(lines[i].id, 20, 0);
+                clear_irq_status();
+                apb_write(REG_LINE_COUNT, 32'h0);
+                offset = (i - 2) % 3 - 1;
+                if (i < 5) begin
+                    // W1C of LINE_DONE one edge before, at, and one edge after the setting edge
+                    access_at_line_end(lines[i], 1'b1, REG_IRQ_STATUS, 32'h1, irq_first - 2 + offset);
+                    expected = offset <= 0;
+                    wait_ns(300);
+                    expect_read(REG_IRQ_STATUS, 32'h1, {31'b0, expected},
+                                $sformatf("IRQ_STATUS write %0d edges from its event", offset));
+                end else begin
+                    // LINE_COUNT write one edge before, at, and one edge after the counting edge
+                    access_at_line_end(lines[i], 1'b1, REG_LINE_COUNT, 32'h0, count_first - 1 + offset);
+                    wait_ns(300);
+                    expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, (offset <= 0) ? 32'h1 : 32'h0,
+                                $sformatf("LINE_COUNT write %0d edges from its event", offset));
+                end
+            end
+            wait_idle();
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+            apb_check(REG_IRQ_STATUS);
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Configuration timing and the register map
+        // ---------------------------------------------------------------------
+
+        task write_config_at(input int id, input int pass, input int beat);
+            wait_position(id, pass, beat);
+            apb_write(REG_RATIO, {16'b0, random_ratio()});
+            apb_write(REG_WEIGHT, {12'b0, random_weight()});
+        endtask
+
+        task test_config_timing();
+            psp_line     lines [5];
+            longint      count_before;
+
+            // Register map, read-only fields and error responses
+            expect_register_values();
+            apb_write(REG_CTRL, 32'hFFFF_FFFE);
+            apb_write(REG_RATIO, 32'hFFFF_FFFF);
+            apb_write(REG_WEIGHT, 32'hFFFF_FFFF);
+            apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+            apb_write(REG_ID, 32'h0);
+            apb_write(REG_STATUS, 32'hFFFF_FFFF);
+            expect_register_values();
+            apb_write(12'h005, 32'h1);
+            apb_write(12'h020, 32'h1);
+            apb_write(12'hFFC, 32'h1);
+            apb_check(12'h006);
+            apb_check(12'h024);
+            apb_check(12'h800);
+            expect_register_values();
+            apb_write(REG_IRQ_ENABLE, 32'h5);
+            apb_check(REG_IRQ_ENABLE);
+
+            // Writes in pass 31 and in pass 0 take effect at the next line
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(400);
+            for (int i = 0; i < 5; i++) begin
+                lines[i] = new_line(10, 10);
+                send_line(lines[i]);
+            end
+            apb_background = 1'b1;
+            sample_hold    = 1'b0;
+            write_config_at(lines[0].id, 31, 10);
+            write_config_at(lines[1].id, 0, 8);
+            write_config_at(lines[2].id, 31, 250);
+            write_config_at(lines[3].id, 0, 1);
+
+            // ENABLE cleared inside a line: the line completes, the next waits
+            wait_position(lines[4].id, 10, 0);
+            apb_write(REG_CTRL, 32'h0);
+            wait_idle();
+            apb_background = 1'b0;
+            send_line(new_line(10, 10));
+            expect_engine_stopped(2000);
+
+            // Several writes in flight: the newest values are used
+            apb_write(REG_RATIO, {16'b0, random_ratio()});
+            apb_write(REG_WEIGHT, {12'b0, random_weight()});
+            apb_write(REG_RATIO, {16'b0, random_ratio()});
+            count_before = sample_transfers;
+            apb_write(REG_CTRL, 32'h1);
+            wait_ns(250 + 4 * pix_period_ns);
+            if (sample_transfers - count_before < 3)
+                fail("line did not start within 250 ns of ENABLE");
+            wait_idle();
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
+            apb_check(REG_IRQ_STATUS);
+        endtask
+
+        task run_test(input string name);
+            case (name)
+                "workload":        test_workload();
+                "stalls":          test_stalls();
+                "framing":         test_framing();
+                "coef_faults":     test_coef_faults();
+                "reset_alone":     test_reset_alone();
+                "reset_events":    test_reset_events();
+                "register_events": test_register_events();
+                "config_resets":   test_config_resets();
+                "config_timing":   test_config_timing();
+                default:         fail($sformatf("unknown test %s", name));
+            endcase
+        endtask
+
+        // =====================================================================
+        // Main
+        // =====================================================================
+
+        task run();
+            void'($value$plusargs("test=%s", test_name));
+            void'($value$plusargs("period_ns=%f", pix_period_ns));
+            void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
+            void'($value$plusargs("iterations=%d", iterations));
+            void'($value$plusargs("watchdog_us=%f", watchdog_us));
+            void'($value$plusargs("max_failures=%d", max_failures));
+            if ($value$plusargs("seed=%d", seed))
+                void'($urandom(seed));
+            $timeformat(-9, 1, " ns", 12);
+
+            fork
+                drive_streams();
+                watch_pixel_ports();
+                drive_apb();
+                watch_apb_ports();
+                run_apb_background();
+                progress_watchdog();
+                begin
+                    #(watchdog_us * 1us);
+                    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+                    finish_bench();
+                end
+            join_none
+
+            start_run();
+            run_test(test_name);
+            wait_pix(50);
+            finish_bench();
+        endtask
+
+    endclass
+
+endpackage
