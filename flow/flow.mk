@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : layout stages of montijo_psp up to placement
+# flow.mk : layout stages of montijo_psp from netlist to GDS
 # ==============================================================================
 
 THREADS       ?= 6
@@ -23,11 +23,18 @@ SRAM_VIEWS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: floorplan global-place place layout-picture check-floorplan macro-access
+.PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
+        check-floorplan check-clocks macro-access
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
 place:          $(FLOW_RESULTS)/7_detail_place.odb
+cts:            $(FLOW_RESULTS)/8_cts.odb
+global-route:   $(FLOW_RESULTS)/9_global_route.odb
+route:          $(FLOW_RESULTS)/10_detail_route.odb
+eco:            $(FLOW_RESULTS)/11_eco.odb
+final:          $(FLOW_RESULTS)/final.odb
+gds:            $(FLOW_RESULTS)/final.gds
 layout-picture: doc/layout.png
 
 # ------------------------------------------------------------------------------
@@ -86,6 +93,45 @@ $(FLOW_RESULTS)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_STAGE) $(FLOW_R
 
 $(FLOW_RESULTS)/montijo_psp.v: $(FLOW_RESULTS)/7_detail_place.odb
 
+FLOW_ROUTED = $(FLOW_STAGE) flow/clock_report.tcl
+
+$(FLOW_RESULTS)/8_cts.odb: flow/cts.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/7_detail_place.odb
+	$(call pnr_stage,cts,8_cts)
+	cat $(FLOW_RESULTS)/reports/cts_clocks.txt
+
+$(FLOW_RESULTS)/9_global_route.odb: flow/global_route.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/8_cts.odb
+	$(call pnr_stage,global_route,9_global_route)
+	head -4 $(FLOW_RESULTS)/reports/global_route_timing.txt
+
+$(FLOW_RESULTS)/10_detail_route.odb: flow/detail_route.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/9_global_route.odb
+	$(call pnr_stage,detail_route,10_detail_route)
+	grep "Number of violations" $(FLOW_LOGS)/10_detail_route.log | tail -1
+
+$(FLOW_RESULTS)/11_eco.odb: flow/eco.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/10_detail_route.odb
+	$(call pnr_stage,eco,11_eco)
+	grep "^limit violations\|^eco" $(FLOW_LOGS)/11_eco.log
+
+$(FLOW_RESULTS)/final.odb: flow/finish.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/11_eco.odb
+	$(call pnr_stage,finish,12_finish)
+	head -6 $(FLOW_RESULTS)/reports/final_timing.txt
+
+$(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+PYTHON_EXE   ?= python3
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS      = $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+GDS_CELLS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
+
+$(FLOW_RESULTS)/final.gds: flow/gds.py $(FLOW_RESULTS)/final.odb
+	$(PYTHON_EXE) flow/gds.py def=$(FLOW_RESULTS)/final.def tech=$(FLOW_PLATFORM)/sky130hd.lyt \
+	    "lef=$(GDS_LEFS)" "gds=$(GDS_CELLS)" top=montijo_psp out=$@ > $(FLOW_LOGS)/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
+	cat $(FLOW_LOGS)/gds.log
+
 # ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
@@ -97,11 +143,19 @@ check-floorplan: $(FLOW_RESULTS)/7_detail_place.odb
 	    grep -q "^floorplan check" $(FLOW_LOGS)/check_floorplan.log && exit $$status; \
 	    tail -5 $(FLOW_LOGS)/check_floorplan.log; exit 1
 
+# Clock skew, insertion delay and memory clock lead on the final layout
+check-clocks: $(FLOW_RESULTS)/final.odb
+	CHECK_CLOCKS_DEF=$(FLOW_RESULTS)/final.def CHECK_CLOCKS_OUT=$(FLOW_RESULTS)/check_clocks \
+	    $(PNR) $(PNR_FLAGS) signoff/check_clocks.tcl > $(FLOW_LOGS)/check_clocks.log 2>&1; \
+	    status=$$?; sed -n '/^corner/,$$p' $(FLOW_LOGS)/check_clocks.log; \
+	    grep -q "^PASS clocks\|^FAIL clocks" $(FLOW_LOGS)/check_clocks.log && exit $$status; \
+	    tail -5 $(FLOW_LOGS)/check_clocks.log; exit 1
+
 # Trial route of the memory pins on a placed database
 macro-access: $(FLOW_RESULTS)/7_detail_place.odb
 	$(call pnr_stage,macro_access,macro_access)
 	cat $(FLOW_RESULTS)/reports/macro_access.txt
 
-doc/layout.png: flow/image.tcl $(FLOW_RESULTS)/7_detail_place.odb
-	FLOW_IMAGE=$@ $(PICTURE) $(PICTURE_FLAGS) flow/image.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1 \
+doc/layout.png: flow/image.tcl $(FLOW_RESULTS)/final.odb
+	FLOW_IMAGE=$@ FLOW_IMAGE_DEF=$(FLOW_RESULTS)/final.def $(PICTURE) $(PICTURE_FLAGS) flow/image.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1 \
 	    || { tail -5 $(FLOW_LOGS)/layout_picture.log; exit 1; }

@@ -23,13 +23,25 @@ set reports_dir     $results_dir/reports
 set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_lef        $kit_dir/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-set slow_lib        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib        $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib        $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_lib        $kit_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set netlist         [flow_env FLOW_NETLIST build/synth/montijo_psp.v]
 set sdc_file        [flow_env FLOW_SDC constraints/func.sdc]
 set pin_order_file  $flow_dir/montijo_psp.pins
 
 set_thread_count    [flow_env FLOW_THREADS 6]
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Placement is timed at the slow corner alone. From the clock tree on, the
+# fast corner joins it for hold, with the memory's typical view in both.
+set slow_corner     ss_100C_1v60
+set fast_corner     ff_n40C_1v95
+set corner_libs     [dict create $slow_corner $slow_lib $fast_corner $fast_lib]
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -120,3 +132,44 @@ set scan_chain_count    8
 set pclk_chain          7
 set scan_enable_port    scan_en
 set dont_use_cells      {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_root_cell     sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set test_ports          {scan_en test_mode}
+
+# A memory clock may lead its capture registers by this much, within the
+# model's output hold of 1 ns after the rising edge, which its view omits.
+set sram_clock_lead_max 0.5
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin        0.10
+set hold_margin         0.10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set antenna_diode       sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+set route_end_iteration 64
+set eco_rounds          3
+
+# ------------------------------------------------------------------------------
+# Fill and extraction
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only: they carry no metal beyond the rails, so they can
+# go in after detailed routing without touching a wire.
+set fill_cells          {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules_dir        $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc_rules     [dict create \
+    ss_100C_1v60 $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+    tt_025C_1v80 $rc_rules_dir/rules.openrcx.sky130A.nom.calibre \
+    ff_n40C_1v95 $rc_rules_dir/rules.openrcx.sky130A.min.calibre]

@@ -18,3 +18,5 @@ are given in the following table, one row a run, in order.
    "005", "trial detailed route of the macro pins, stand-in netlist", "n/a", "n/a", "n/a", "0", "0", "n/a"
    "006", "placement, trial global route", "-0.46 (-4.28)", "-0.46 (-51.9)", "+0.25", "0", "n/a", "1,803,830"
    "007", "placement, trial global and detailed route", "+0.19 (-0.34)", "0 (-1.87)", "+0.23", "0", "0", "1,804,067"
+   "008", "clock trees and global route, hold at ff", "-0.59", "n/a", "+0.10", "0", "n/a", "1,823,270"
+   "008", "routed, repaired on extracted wires, filled, GDS, hold at ff", "+0.212", "0", "+0.092", "0", "0", "1,825,218"
