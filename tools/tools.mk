@@ -118,3 +118,38 @@ $(LAYOUT_EQUIV)/montijo_psp.v: $(LAYOUT_NETLIST) tools/equiv/drop_port.awk
 $(LAYOUT_EQUIV)/pass: $(LAYOUT_EQUIV)/montijo_psp.v $(SYNTH_DIR)/reference_scan.v tools/equiv/netlist.yaml
 	$(call equiv_recipe,$(LAYOUT_EQUIV)/job,$(SYNTH_DIR)/reference_scan.v,$<,$(SYNTH_DIR)/stages,$(SKY130_LIBERTY))
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Bench runs in the simulator
+# ------------------------------------------------------------------------------
+
+.PHONY: sim
+
+SIM_DIR        = build/sim
+SIM_CELLS      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_SOURCES  = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
+SIM_SOURCES    = $(RTL_SKY130) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+                 $(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v $(BENCH_SOURCES)
+
+# Every run of the bench, in four states, from the plusargs of design.json.
+# The simulator may print warnings after the verdict, so the verdict line is
+# searched for rather than taken from the end.
+sim: $(SIM_SOURCES) design.json
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	printf '%s\n' $(SIM_SOURCES) > $(SIM_DIR)/files.f
+	passed=0; failed=0; run=0; \
+	while read -r plusargs; do \
+	    run=$$((run + 1)); \
+	    $(SIM) --threads 2 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -f $(SIM_DIR)/files.f \
+	        --top montijo_psp_tb --seed $$run $$plusargs +period_ns=12.5 > $(SIM_DIR)/run$$run.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(SIM_DIR)/run$$run.log \
+	            && ! grep -q "BENCH FAIL" $(SIM_DIR)/run$$run.log; then \
+	        passed=$$((passed + 1)); echo "PASS  $$plusargs"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$plusargs ($(SIM_DIR)/run$$run.log)"; \
+	    fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
