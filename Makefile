@@ -1,0 +1,49 @@
+# ==============================================================================
+# Makefile : build, check and sign off montijo_psp
+# ==============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF        = signoff
+SIGNOFF_CONFIG = signoff/montijo_psp.toml
+SIGNOFF_OUT    = build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all test ci lock function early signoff clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+test: ci
+
+ci: lock function sim synth place check-floorplan equiv-layout early
+	@echo "ci: every stage passed"
+
+lock:
+	$(SIGNOFF) lock
+
+# Lock, design description, bench runs and mutants, by the sign-off command
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps of the placed design, in every mode and corner
+early: $(FLOW_RESULTS)/7_detail_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/synth build/ihp build/flow build/sim build/signoff
