@@ -26,7 +26,7 @@ module psp_accumulator (
     end
 
     // Sample held while the state word is read
-    logic [15:0] sample_q [0:1];
+    logic [1:0][15:0] sample_q;
 
     always_ff @(posedge stage_clk[0])
         sample_q[0] <= sample;

@@ -70,9 +70,9 @@ module psp_arctangent #(
     // Iteration stages
     // -------------------------------------------------------------------------
 
-    logic signed [19:0] x_q [1:8];
-    logic signed [19:0] y_q [1:8];
-    logic        [19:0] z_q [1:8];
+    logic [8:1][19:0] x_q;
+    logic [8:1][19:0] y_q;
+    logic [8:1][19:0] z_q;
 
     // Stage s performs iterations 2s-2 and 2s-1 where they are below
     // ATAN_ITERATIONS and passes its vector on unchanged otherwise.

@@ -36,9 +36,9 @@ module psp_divider (
 
     assign dividend = weighted_sum + 24'(weight_sum[7:1]);
 
-    logic [7:0]  remainder_q [0:7];
-    logic [15:0] partial_q   [0:8];
-    logic [7:0]  divisor_q   [0:8];
+    logic [7:0][7:0]  remainder_q;
+    logic [8:0][15:0] partial_q;
+    logic [8:0][7:0]  divisor_q;
 
     always_ff @(posedge stage_clk[0]) begin
         remainder_q[0] <= dividend[23:16];

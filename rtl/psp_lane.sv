@@ -315,8 +315,8 @@ module psp_lane #(
     // -------------------------------------------------------------------------
 
     // The spare ranks sit after the divider, where the data is narrowest
-    logic [15:0] result_height_q     [RESULT_RANK:LAST_RANK];
-    logic [7:0]  result_confidence_q [RESULT_RANK:LAST_RANK];
+    logic [LAST_RANK:RESULT_RANK][15:0] result_height_q;
+    logic [LAST_RANK:RESULT_RANK][7:0]  result_confidence_q;
 
     for (genvar rank = RESULT_RANK; rank <= LAST_RANK; rank++) begin : g_result
         logic result_clk;

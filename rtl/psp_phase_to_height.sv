@@ -25,7 +25,7 @@ module psp_phase_to_height (
         );
     end
 
-    logic [5:0] weight_q [1:3];
+    logic [3:1][5:0] weight_q;
 
     // -------------------------------------------------------------------------
     // Square and linear term

@@ -40,7 +40,7 @@ module psp_unwrapper (
 
     logic [15:0] beat_phase_q;
     logic [15:0] minimum_q;
-    logic [15:0] reference_phase_q [1:2];
+    logic [2:1][15:0] reference_phase_q;
 
     always_ff @(posedge stage_clk[0]) begin
         beat_phase_q         <= reference_phase - phase;
@@ -60,7 +60,7 @@ module psp_unwrapper (
     assign shifted_minimum                     = minimum_q >> shift;
 
     logic [19:0] scaled_beat_q;
-    logic [5:0]  weight_q [2:3];
+    logic [3:2][5:0]  weight_q;
 
     always_ff @(posedge stage_clk[1]) begin
         scaled_beat_q        <= scaled_beat;
