@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
+include handoff/handoff.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/montijo_psp.toml
@@ -42,7 +44,11 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff:
+# Every result from the committed files, then the sign-off command and the
+# project's own checks on the routed layout
+signoff: gds synth-ihp check-floorplan check-clocks
+	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
+	$(MAKE) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 clean:

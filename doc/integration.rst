@@ -1,0 +1,229 @@
+=====================================
+Montijo-PSP integration notes
+=====================================
+
+1. Design
+=========
+
+Montijo-PSP is the fringe height engine of one 512-column stripe. On sky130
+it is one flat hard block, ``montijo_psp``, built from sky130_fd_sc_hd cells
+and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros. The block keeps the
+ports, pin order and latency of the IHP SG13G2 part, so the stripe fabric
+connects to it unchanged. What each port carries is given in the Interface,
+Section 1.
+
+The main physical figures are given in the following table.
+
+=========================  =================================================
+Figure                     Value
+=========================  =================================================
+Die                        1,860.24 x 1,166.88 um, long side south
+Core                       1,850.12 x 1,156.00 um, offset 5.06, 5.44 um
+Signal and clock routing   met1 to met4
+Supply pins                VPWR and VGND straps on met5
+Signal pins                158 on the south edge (met2), 102 on the west
+                           edge (met3)
+=========================  =================================================
+
+2. Ports and pin order
+======================
+
+The south edge carries the three streams, the pixel clock and its reset in
+the stripe fabric's bit order. The west edge carries APB, ``irq`` and scan
+beside the south band. South pins stand on met2 at a pitch of 11.04 um,
+starting at x = 63.71 um. West pins stand on met3 at a pitch of 1.36 um,
+from y = 25.50 um to y = 162.86 um.
+
+The pin groups are given in the following table, in rising coordinate (west
+to east on the south edge, south to north on the west edge). Within a group
+the bits rise with the coordinate.
+
+=====  ========================================================  ====  =====
+Edge   Group                                                     Dir   Count
+=====  ========================================================  ====  =====
+south  ``s_coef_tdata[0]`` to ``[31]``                           in    32
+south  ``m_height_tdata[0]`` to ``[23]``                         out   24
+south  ``s_sample_tdata[0]`` to ``[15]``                         in    16
+south  ``s_coef_tvalid``, ``s_coef_tready``,                     both  14
+       ``s_coef_tlast``, ``s_coef_tuser``,
+       ``s_sample_tvalid``, ``s_sample_tready``,
+       ``s_sample_tlast``, ``s_sample_tuser``,
+       ``pix_rst_n``, ``pix_clk``, ``m_height_tuser``,
+       ``m_height_tlast``, ``m_height_tready``,
+       ``m_height_tvalid``
+south  ``s_sample_tdata[16]`` to ``[31]``                        in    16
+south  ``m_height_tdata[24]`` to ``[47]``                        out   24
+south  ``s_coef_tdata[32]`` to ``[63]``                          in    32
+west   ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``  in    5
+west   ``paddr[0]`` to ``[11]``                                  in    12
+west   ``pwdata[0]`` to ``[31]``                                 in    32
+west   ``prdata[0]`` to ``[31]``                                 out   32
+west   ``pready``, ``pslverr``, ``irq``                          out   3
+west   ``scan_en``, ``test_mode``                                in    2
+west   ``scan_in[0]`` to ``[7]``                                 in    8
+west   ``scan_out[0]`` to ``[7]``                                out   8
+=====  ========================================================  ====  =====
+
+The pin file ``montijo_psp.pins`` lists every pin on a line of its own in
+the same order, after a line ``edge south`` or ``edge west``. The floorplan
+reads this file, so it is the reference for the order.
+
+3. Clocks, resets and modes
+===========================
+
+The clock and reset pins are given in the following table. The two clocks
+are asynchronous to each other, and every path between them inside the
+block ends at a synchronizer.
+
+=============  ============================  ===========  ===========
+Pin            Use                           ``func``     ``shift``
+=============  ============================  ===========  ===========
+``pix_clk``    pixel clock, streams          80 MHz       25 MHz
+``pclk``       APB clock                     40 MHz       25 MHz
+``pix_rst_n``  pixel reset, active low       any time     held high
+``presetn``    APB reset, active low         any time     held high
+``scan_en``    scan shift enable             held low     held high
+``test_mode``  clock gates open, resets      held low     held high
+               taken straight from the pins
+=============  ============================  ===========  ===========
+
+Each reset is asserted asynchronously and released through two flip-flops
+of its own clock. A reset must be held low for at least 75 ns, and both
+clocks must run during it. Either reset may be applied alone, as the
+Interface, Section 5 describes. In ``shift`` the tester drives both clock
+pins, and chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``pclk``.
+
+The ``pix_clk`` tree starts at the pin in the center of the south edge. The
+clock latency and the checks at each pin are carried by the Liberty views
+of Section 6.
+
+4. Power
+========
+
+4.1 Supply straps
+-----------------
+
+The block's supply pins are its met5 straps, which are the SoC grid's straps
+over the block, so the chip grid must continue them at the same pitch and
+offset. Straps are 1.74 um wide and run east to west in VGND and VPWR pairs,
+1.66 um apart. The positions are given in the following table, measured from
+the lower edge of the die.
+
+===========================  ==========================================
+Strap                        Position of the center line
+===========================  ==========================================
+VGND, full width             49.83 um + n x 51.00 um, n = 0 to 21
+VPWR, full width             53.23 um + n x 51.00 um, n = 0 to 21
+VPWR and VGND, core width    644.30 and 647.70 um,
+                             1,150.90 and 1,154.30 um
+===========================  ==========================================
+
+The pitch and offset follow from the memories. A turned memory's met4
+supply ring can be reached only from met5, and its lower stripes (vssd1
+1.36 to 3.10 um and vccd1 4.76 to 6.50 um above its lower edge) run parallel
+to met5. Each column holds two memories 479.78 um tall with a gap of
+30.22 um, so the column pitch is 510.00 um, exactly 10 x 51.00 um. The lower
+memories stand at y = 149.60 um, which puts the center of vssd1 at
+151.83 um = 49.83 + 2 x 51.00 um and that of vccd1 at 155.23 um =
+53.23 + 2 x 51.00 um. The upper memories at y = 659.60 um fall ten pitches
+higher. The first VGND strap is therefore 44.39 um above the core's lower
+edge.
+
+4.2 Budget
+----------
+
+The supply is 1.80 V nominal (1.60 V at the slow corner, 1.95 V at the fast
+one). The power budget at the typical corner is given in the following
+table.
+
+====================  ===========  ==========================================
+Part                  Power        Basis
+====================  ===========  ==========================================
+SRAM macros           32 mW        8 x 4 mW, the sign-off figure of each macro
+Logic                 about 30 mW  planning figure, an estimate until the
+                                   sign-off power run on the sustained
+                                   workload
+Block                 about 62 mW  about 34 mA at 1.80 V
+====================  ===========  ==========================================
+
+The static IR drop inside the block must stay within 3% of the supply on
+each rail, counted from the met5 straps. The drop of the chip grid up to the
+straps adds to it, so the chip's own IR budget must leave room for the
+block's.
+
+5. Timing at the ports
+======================
+
+The port budgets of the Specification, Section 9 are given in the following
+table as the constraints apply them. Delays outside the block count from the
+mean arrival of the clock at the block's registers, not from the clock pin.
+Every input is timed with a sky130_fd_sc_hd__buf_4 driver and each clock pin
+with a sky130_fd_sc_hd__clkbuf_8.
+
+=======================================================  ===========  =======  =======  =====
+Ports                                                    Clock        Max, ns  Min, ns  Load
+=======================================================  ===========  =======  =======  =====
+``s_sample_*``, ``s_coef_*`` inputs                      ``pix_clk``  5.0      0.0
+``s_sample_tready``, ``s_coef_tready``                   ``pix_clk``  5.0      0.0      10 fF
+``m_height_tdata``, ``_tvalid``, ``_tlast``, ``_tuser``  ``pix_clk``  6.0      0.0      20 fF
+``m_height_tready``                                      ``pix_clk``  6.0      0.0
+APB inputs                                               ``pclk``     10.0     0.0
+``prdata``, ``pready``, ``pslverr``, ``irq``             ``pclk``     10.0     0.0      10 fF
+``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``    ``pix_clk``  10.0     0.0      10 fF
+``scan_in[7]``, ``scan_out[7]``                          ``pclk``     10.0     0.0      10 fF
+=======================================================  ===========  =======  =======  =====
+
+The maximum of an input is the time after the clock edge at which the input
+settles outside the block, and that of an output is the time that the logic
+outside the block needs before the next edge. Both resets have no clock.
+Each reaches its first flip-flop within 12.5 ns and has no hold check.
+Clock uncertainty is 0.4 ns for setup and 0.05 ns for hold. In ``shift`` both clocks run at 40 ns and
+the same budgets hold.
+
+The Liberty views hold the functional mode only. They leave out the block's
+internal bounds on clock-domain crossings and resets, which can only make
+them tighter than the block. Shift-mode timing at the chip is checked on the
+netlist with its SPEF.
+
+6. Hand-off views
+=================
+
+``make handoff`` writes the views into ``build/handoff/`` and lists each
+file with its source database and checksum in ``MANIFEST.txt``. The views
+are given in the following table.
+
+=================================  ===============================================
+File                               Content
+=================================  ===============================================
+``montijo_psp.gds``                final GDS, checked to have drawn metal under
+                                   every pin shape of the top cell
+``montijo_psp.lef``                abstract, every layer in use blocked over the
+                                   die apart from the pins
+``montijo_psp.v``                  routed netlist
+``montijo_psp.pg.v``               routed netlist with supply connections
+``montijo_psp.ss_100C_1v60.lib``   timing model at each corner, each written
+``montijo_psp.tt_025C_1v80.lib``   with only its own corner loaded and from
+``montijo_psp.ff_n40C_1v95.lib``   constraints without driving cells
+``montijo_psp.ss_100C_1v60.spef``  parasitics extracted with the kit's max, nom
+``montijo_psp.tt_025C_1v80.spef``  and min RC rules for ss, tt and ff
+``montijo_psp.ff_n40C_1v95.spef``
+``montijo_psp.func.sdc``           constraints of each mode as the timer reads
+``montijo_psp.shift.sdc``          them on the routed layout
+``montijo_psp.pins``               pin order (Section 2)
+``montijo_psp.ihp.v``              IHP SG13G2 reference netlist
+=================================  ===============================================
+
+Every view except the IHP netlist and the pin file comes from the routed
+database. Until that database exists, ``make handoff-views`` writes the
+other views from the placed one, with parasitics estimated from placement
+and ideal clocks, and the manifest says so. Such views are for trials only.
+
+The SRAM macros have a typical view only, which the block's timing uses at
+every corner with a 10% derate, so the Liberty figures of the memory paths
+are estimates.
+
+The sky130 netlist and the IHP reference are simulated side by side on the
+sustained workload (``make ihp-compare``), and their height streams must be
+equal bit for bit and cycle for cycle. ``make scan-shift`` shifts a pattern
+through all eight chains of the layout netlist and checks each chain's
+length and content.

@@ -1,0 +1,94 @@
+# ==============================================================================
+# checks.mk : scan, reset and IHP comparison simulations
+# ==============================================================================
+
+CHECKS_DIR     = build/checks
+SKY130_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+IHP_VERILOG    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Layout netlist, the routed one once it exists and the placed one until then
+PLACED_NETLIST ?= $(FLOW_RESULTS)/montijo_psp.v
+ROUTED_NETLIST ?= $(FLOW_RESULTS)/final.v
+CHECK_NETLIST  ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
+CHECK_STAGE     = $(if $(filter $(ROUTED_NETLIST),$(CHECK_NETLIST)),routed,$(if $(filter $(PLACED_NETLIST),$(CHECK_NETLIST)),placed (no routed netlist yet),given))
+
+SCAN_REPORT    ?= $(FLOW_RESULTS)/reports/scan_chains.txt
+SCAN_CHAINS    ?= 8
+IHP_NETLIST    ?= $(IHP_DIR)/montijo_psp.v
+RESET_X_RTL    ?= $(RTL_SKY130)
+COMPARE_LINES  ?= 4
+COMPARE_SEED   ?= 1
+
+# Kit cell models. The sky130 flip-flops and latches take 0.1 ns from clock
+# to output, because with none the simulator lets data race through the
+# buffers of a built clock tree: the routed netlist then gave every height
+# beat one cycle early.
+SKY130_MODELS = +define+FUNCTIONAL "+define+UNIT_DELAY=\#0.1" \
+                $(SKY130_VERILOG)/primitives.v $(SKY130_VERILOG)/sky130_fd_sc_hd.v
+IHP_MODELS    = $(IHP_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(IHP_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+.PHONY: checks scan-shift reset-x ihp-compare
+
+checks: scan-shift reset-x ihp-compare
+
+# A run passes only with exit code 0 and its own pass line in the log.
+# $(1) log, $(2) pass word
+define check_verdict
+	status=$$?; grep -h "^FIGURE\|FAIL\|PASS\|^chain \|^compared\|^height beats" $(1) | head -40; \
+	if [ $$status -ne 0 ] || ! grep -q "^$(2) PASS" $(1); then \
+	    echo "$(2) FAIL (exit $$status), log $(1)"; exit 1; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+
+scan-shift: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan_shift/scan_shift_tb.sv \
+            tests/scan_shift/sky130_sram_1kbyte_1rw1r_32x256_8.sv tests/scan_shift/chain_lengths.awk
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: $(CHECK_STAGE) netlist $(CHECK_NETLIST)"
+	awk -v chains=$(SCAN_CHAINS) -f tests/scan_shift/chain_lengths.awk $(SCAN_REPORT) $(CHECK_NETLIST) \
+	    > $(SCAN_DIR)/lengths.txt
+	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) tests/scan_shift/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+	    $(CHECK_NETLIST) tests/scan_shift/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.txt) \
+	    > $(SCAN_DIR)/run.log 2>&1; \
+	    $(call check_verdict,$(SCAN_DIR)/run.log,SCAN)
+
+# ------------------------------------------------------------------------------
+# Four-state reset check of the RTL
+# ------------------------------------------------------------------------------
+
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+
+reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+	@mkdir -p $(RESET_X_DIR)
+	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) $(RESET_X_RTL) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+	    tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/run.log 2>&1; \
+	    $(call check_verdict,$(RESET_X_DIR)/run.log,RESET)
+
+# ------------------------------------------------------------------------------
+# IHP reference against the sky130 layout netlist
+# ------------------------------------------------------------------------------
+
+COMPARE_DIR = $(CHECKS_DIR)/ihp_compare
+
+# Both netlists name their top montijo_psp, so a run-time copy of the IHP one
+# takes another name. The copy is made afresh on every run, since the IHP
+# netlist may be given on the command line.
+ihp-compare: $(CHECK_NETLIST) $(IHP_NETLIST) tests/ihp_compare/ihp_compare_tb.sv \
+             model/psp_model_pkg.sv tb/psp_bench_pkg.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+	@mkdir -p $(COMPARE_DIR)
+	@echo "ihp-compare: IHP $(IHP_NETLIST) against the $(CHECK_STAGE) sky130 netlist $(CHECK_NETLIST)"
+	sed -E 's/^module montijo_psp *\(/module montijo_psp_ihp(/' $(IHP_NETLIST) > $(COMPARE_DIR)/montijo_psp_ihp.v
+	@test "$$(grep -c '^module montijo_psp_ihp(' $(COMPARE_DIR)/montijo_psp_ihp.v)" = 1 \
+	    || { echo "ihp-compare: top of $(IHP_NETLIST) not renamed"; exit 1; }
+	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) $(IHP_MODELS) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+	    model/psp_model_pkg.sv tb/psp_bench_pkg.sv $(CHECK_NETLIST) $(COMPARE_DIR)/montijo_psp_ihp.v \
+	    tests/ihp_compare/ihp_compare_tb.sv +lines=$(COMPARE_LINES) +seed=$(COMPARE_SEED) \
+	    > $(COMPARE_DIR)/run.log 2>&1; \
+	    $(call check_verdict,$(COMPARE_DIR)/run.log,COMPARE)
