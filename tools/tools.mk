@@ -153,3 +153,16 @@ sim: $(SIM_SOURCES) design.json
 	done < $(SIM_DIR)/runs.txt; \
 	echo "sim: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ------------------------------------------------------------------------------
+# Installed tools
+# ------------------------------------------------------------------------------
+
+.PHONY: tools-present
+
+tools-present:
+	@missing=0; \
+	for tool in gatesyn laypnr poppy eqcheck openroad verilator signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing
