@@ -470,4 +470,51 @@ item "scan chains" [expr {[llength $chain_faults] == 0 && $stitched == $scan_flo
            ? "$scan_chain_count chains of [join $lengths {, }] flops hold $stitched of $scan_flops scan flops, none ends on a first stage"
            : [join [lrange $chain_faults 0 3] ", "]}]
 
+
+# ------------------------------------------------------------------------------
+# Memory legality and supplies
+# ------------------------------------------------------------------------------
+
+set grid [expr {round(0.005 * $dbu)}]
+set illegal {}
+set boxes {}
+dict for {name inst} $found {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "$name outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        lappend illegal "$name off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+                && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            lappend illegal "$name overlaps $other"
+        }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+item "memory legality" [expr {[llength $illegal] == 0}] \
+    [expr {[llength $illegal] == 0 ? "every memory inside the core, on grid, apart" : [join [lrange $illegal 0 3] ", "]}]
+
+# Every supply pin of every instance must sit on a supply net of its kind
+set unjoined {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        incr supply_pins
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend unjoined "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+item "supply pins" [expr {$supply_pins > 0 && [llength $unjoined] == 0}] \
+    [expr {[llength $unjoined] == 0 ? "$supply_pins supply pins on nets of their kind" : "[llength $unjoined] unjoined, such as [join [lrange $unjoined 0 2] {, }]"}]
+
 finish
