@@ -483,38 +483,45 @@ ends on a synchronizer's first stage.
 The core is a 1.6:1 rectangle with the long side south, sized so that
 standard cells fill 45% of the core area less the macro area. A turned macro
 is 397.5 um wide and 479.78 um tall, so the eight macros take 1,525,700 um2.
-With the planning estimate of 400,000 um2 of cells, the core area is
-400,000 / 0.45 + 1,525,700 = 2,414,600 um2, and the core is 1,966 x 1,229 um.
-The outline is set from the first placed netlist and frozen at RTL freeze.
+The cell area is read from the synthesized netlist, with the growth of the
+scan flip-flops and of placement added, and was 276,018 um2 at the first
+full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
+2,139,073 um2, and the core is 1,850.1 x 1,156.0 um (the plan's estimate of
+400,000 um2 gave 1,966 x 1,229 um). The outline is frozen at RTL freeze.
 
 8.2 Macros
 ----------
 
-The macros stand in four columns of two below a 20 um north margin, with a
-30 um gap inside each column. The widths across the core are given in the
-following table, from west to east. Lane 1 is the mirror image of lane 0.
+The macros stand in four columns of two below a north margin of about
+20 um, with a gap of about 30 um inside each column. Both are adjusted by a
+few tenths of a micron so that every macro's ring stripes lie under a met5
+strap pair (Section 8.4). The width left beside the four columns and the two
+20 um outer margins is shared between the two lane channels and the center
+channel as 118 to 100, because the lane channels face 252 memory pins and the
+center channel 168. The widths across the core are given in the following
+table, from west to east. Lane 1 is the mirror image of lane 0.
 
 =========================  =========
 Part                       Width, um
 =========================  =========
-west margin                20
+west margin                20.0
 lane 0 outer column        397.5
-lane 0 channel             100
+lane 0 channel             77.3
 lane 0 inner column        397.5
-center channel             136
+center channel             65.5
 lane 1 inner column        397.5
-lane 1 channel             100
+lane 1 channel             77.3
 lane 1 outer column        397.5
-east margin                20
-total                      1,966
+east margin                20.0
+total                      1,850.1
 =========================  =========
 
 The outer column holds the one-port memories, coefficients above phase, with
 their port-0 side facing the lane channel. The inner column holds the
 two-port memories, weighted sums above sine and cosine sums, with the write
 side facing the lane channel and the read side the center channel. The
-columns take 20 + 2 x 479.78 + 30 = 1,009.6 um from the north edge, which
-leaves a south band of 219 um across the full width.
+columns take 22.1 + 2 x 479.78 + 30.2 = 1,011.8 um from the north edge,
+which leaves a south band of 144.2 um across the full width.
 
 The data flow follows the floorplan. Samples enter at the center of the south
 edge and are summed under the sine and cosine memory. The arctangent runs in
@@ -589,3 +596,66 @@ RM_IHPSG13_2P_256x32_c2_bm_bist and the clock gate to sg13g2_slgcp_1. The
 IHP reference is synthesized at the same clocks, proved equal to the RTL and
 simulated on the sustained workload. Its height stream must equal that of the
 routed sky130 netlist bit for bit.
+
+11. Verification
+================
+
+11.1 Bench runs
+---------------
+
+The self-checking testbench drives the ports alone and compares every height
+beat with the reference model. Each run is named by its ``+test`` plusarg.
+Every run checks the latency of 44 cycles on every beat while the output is
+not stalled, 256 beats and one ``tlast`` a line, the AXI4-Stream rules on
+every port and the APB rules. The runs are given in the following table.
+
+=====================  =======================================================================
+Run                    Content
+=====================  =======================================================================
+``workload``           back-to-back lines of random samples and coefficients, with dark and
+                       clipped pixels; prints ``FIGURE line_cycles`` and
+                       ``FIGURE latency_cycles`` and gives the activity for power
+``stalls``             random stalls on all three streams, then an output stall at every
+                       beat of pass 31
+``framing``            every framing fault of the Interface, Section 2.1, in several passes
+                       and in pass 31, an early ``tuser``, a short coefficient block and both
+                       errors on one beat
+``coef_faults``        a coefficient fault and a pixel reset in each view, and a line
+                       abandoned in pass 0, each followed by a checked line
+``reset_alone``        each reset alone and both together at 75 ns in mid-traffic, from a
+                       random start state, with an access in the first cycle after each
+``reset_events``       resets after an odd and an even number of line ends, and a pixel
+                       reset just before and just after each kind of event
+``register_events``    IRQ_STATUS and LINE_COUNT accesses at the edge of an event and one
+                       edge either side
+``config_resets``      a reset in each of the twelve ``pclk`` cycles after a configuration
+                       write
+``config_timing``      the register map, RATIO and WEIGHT written in pass 31 and in pass 0,
+                       and ENABLE cleared during a line
+=====================  =======================================================================
+
+The memory model of the testbench asserts that no word is read and written
+in one cycle and that no byte is read before it has been written. A line
+that used the data of an earlier line would differ from the model, because
+every line carries new random data.
+
+11.2 Other checks
+-----------------
+
+The project's own checks cover what the sign-off command does not measure.
+They are given in the following table.
+
+=====================  =======================================================================
+Check                  Content
+=====================  =======================================================================
+scan shift             a pattern shifted through each of the eight chains of the layout's
+                       netlist, checked for length and content at ``scan_out``
+four-state reset       the RTL in four states, with no control output unknown after either
+                       reset
+IHP comparison         the IHP netlist and the sky130 netlist side by side on the sustained
+                       workload, with identical height streams cycle for cycle
+floorplan              utilization, keep-outs, pin sides and order, macro orientation and
+                       legality, supply pins, chains and routing layers of the placed design
+clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
+                       lead on the capture registers, at most 0.5 ns at ss and ff
+=====================  =======================================================================

@@ -1,0 +1,185 @@
+=====================================
+Montijo-PSP design review
+=====================================
+
+1. Scope
+========
+
+The plan of the sky130 port was reviewed against the block owner's
+requirements before any design work. The review worked concrete cases
+through the plan (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards), and reported only faults that could be shown with a failing case.
+A second review of the plan added five cases. The plan was then fixed, and
+the Specification holds the fixed behaviour.
+
+2. Findings
+===========
+
+The findings are given in the following table. A bench run is named by its
+plusarg (``test=NAME``), and the runs are listed in the Specification,
+Section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The divider's nine stages share one clock gate enabled by the pass-31
+       tag. When pair 255 of a line enters, the next slot carries pass 0 of
+       the next line and the gate closes, so pairs 247 to 255 wait about
+       8,190 cycles.
+     - serious
+     - Each stage's data registers load on the advance enable and that
+       stage's own incoming pixel. Valid and tag registers are not gated by
+       pass (Specification, Section 4.2).
+     - ``test=workload`` measures the latency of every beat, beat 255
+       included, and checks 256 beats and one ``tlast`` a line.
+   * - 2
+     - The plan allowed a latency of 34 to 48 cycles, so the ports could
+       differ from the IHP part by up to 14 cycles while every check passed.
+     - serious
+     - The latency is fixed at 44 cycles for every iteration count
+       (Specification, Section 4.3).
+     - Every run asserts 44 cycles on every beat while the output is not
+       stalled. The IHP comparison checks the same figure.
+   * - 3
+     - RATIO written during line L is copied at the start of line L+1, while
+       pairs 240 to 255 of L's pass 31 are still ahead of the unwrapper, so
+       they are unwrapped with the new ratio.
+     - serious
+     - CTRL is copied at the start of a line, RATIO and WEIGHT into a
+       holding copy then and into the working copy at the start of pass 1
+       (Specification, Section 6.1).
+     - ``test=config_timing`` writes RATIO and WEIGHT during pass 31 and
+       checks both lines against the model.
+   * - 4
+     - A pixel reset in pass 12 leaves the frame store sending the view-2
+       and view-3 blocks, and the next line takes them as its views 0 and 1.
+     - serious
+     - ``s_coef_tuser`` marks beat 0 of a line's view-0 block, and after an
+       abandoned line or a pixel reset coefficient beats are dropped until
+       it (Specification, Section 6.3).
+     - ``test=coef_faults`` applies a pixel reset and a framing fault in
+       each view and a short block, each followed by a checked line.
+   * - 5
+     - After five lines the line-done toggle is 1. A pixel reset clears it,
+       and the APB side counts a sixth line.
+     - serious
+     - Both ends of each event crossing are reset by ``presetn`` only. The
+       configuration is sent again after either reset (Specification,
+       Section 7.3).
+     - ``test=reset_events`` resets each side after an odd and an even
+       number of events and checks LINE_COUNT, IRQ_STATUS and that the
+       engine runs again.
+   * - 6
+     - The turned SRAM's met4 ring stripes run parallel to met5, so plain
+       met5 straps never cross them and the grid check fails.
+     - serious
+     - met5 straps in VGND and VPWR pairs 1.66 um apart, each macro placed
+       with its lower ring stripes under one pair (Specification,
+       Section 8.4).
+     - The first floorplan run, recorded in runs/.
+   * - 7
+     - The macro has only a typical view, and its sibling's view at 100 C
+       would fail the half-period read by 0.5 ns.
+     - serious
+     - Access is budgeted at 2.2 times typical, capture registers have no
+       logic in front and stand beside the data pins, and the SRAM clock
+       advance is capped at 0.5 ns. The figures are estimates.
+     - The placed timing report lists the sixteen read paths. The clock
+       script measures the SRAM clock advance at the slow and fast corners.
+   * - 8
+     - Samples (65535, 65535, 0, 0) give a magnitude of 76,310, which wraps
+       in 16 bits to 10,774.
+     - minor
+     - The magnitude is carried in 17 bits and stored saturated to 16
+       (Specification, Section 3.3).
+     - ``test=workload`` includes clipped pixels.
+   * - 9
+     - Pass 0 of the first line reads the sums memory before any write.
+     - minor
+     - The sums memory is read only in steps 2 and 3, the weighted-sum
+       memory only in views 1 to 3 (Specification, Section 5).
+     - The memory model asserts that no never-written word is read, from
+       the first beat after every reset, in every run.
+   * - 10
+     - A pixel below threshold in all four views gives a weight sum of 0,
+       and the division is undefined.
+     - minor
+     - Height 0 with confidence 0, in the RTL and the model
+       (Specification, Section 3.6).
+     - ``test=workload`` includes dark pixels.
+   * - 11
+     - A ``tuser`` at beat 100 of pass 20 means that the next line has
+       begun, and waiting for the next ``tuser`` discards it.
+     - minor
+     - The new line starts on that beat (Specification, Section 6.2).
+     - ``test=framing`` sends an early ``tuser`` and checks the new line.
+   * - 12
+     - The sign-off command's utilisation counts macros and reads about 80%
+       for this outline.
+     - minor
+     - The floorplan check measures standard-cell area over core area less
+       macro area, and the README quotes both figures.
+     - The floorplan check in CI, seen to fail once on a bad input.
+   * - 13
+     - ``m_height_tready`` is an input whose path reaches the advance
+       register, and register-to-pin outputs have no buffer at the port.
+     - minor
+     - ``m_height_tready`` is budgeted as an input into the slice and the
+       advance register, and each output has a buffer after its register.
+     - ``signoff run --early`` in CI and the electrical check of the first
+       full sign-off run.
+   * - 14
+     - A line abandoned in pass 0 leaves its own coefficient block in the
+       input slice, so the next line takes it and every later line uses
+       the coefficients of the line before.
+     - serious
+     - While the sequencer waits for ``s_sample_tuser`` it drops every
+       coefficient beat, ``tuser`` or not, and a line's blocks are offered
+       only from its pass 1 (Specification, Section 6.3).
+     - ``test=coef_faults`` abandons a line in pass 0 by a misplaced
+       ``tlast`` and by a pixel reset, and checks the next line.
+   * - 15
+     - A stall that starts while reads are in flight makes the single
+       capture register either drop the new word or overwrite the word
+       that its consumer has not taken.
+     - serious
+     - A hold register behind each capture register saves the older word on
+       the first stalled edge (Specification, Section 4.2).
+     - ``test=stalls`` holds ``m_height_tready`` low at every phase around
+       pass 31.
+   * - 16
+     - After a pixel reset the first line runs on the cleared copy of CTRL,
+       and after an APB reset the pixel domain keeps the old configuration.
+     - serious
+     - The configuration is sent after either reset, and after a pixel
+       reset both ``tready`` outputs stay low until it has arrived
+       (Specification, Section 7.2).
+     - ``test=reset_alone`` resets each domain alone with CTRL enabled and
+       non-default RATIO and WEIGHT, and checks the next lines.
+   * - 17
+     - The event toggle and the reset indication cross on separate
+       synchronizers, so a pixel reset can create a false event or lose a
+       real one.
+     - serious
+     - Event crossings are reset by ``presetn`` only and are not masked
+       during a pixel reset (Specification, Section 7.3).
+     - ``test=reset_events`` places a pixel reset just before and just
+       after each kind of event.
+   * - 18
+     - RATIO written during pass 0 is copied at the start of pass 1 and
+       used by the running line, although a write during a line must take
+       effect at the next line.
+     - minor
+     - RATIO and WEIGHT are saved into a holding copy at the start of the
+       line and loaded into the working copy at pass 1 (Specification,
+       Section 6.1).
+     - ``test=config_timing`` writes RATIO and WEIGHT during pass 0 and
+       checks both lines.
