@@ -58,12 +58,12 @@ module psp_lane #(
     // Only step-3 pixels stay valid past the accumulator, only period-1
     // pixels past the arctangent and only pass 31 past the sums. Fillers
     // enter as pass 31.
-    logic       valid_q  [0:LAST_RANK];
-    logic       filler_q [0:LAST_RANK];
-    logic [7:0] beat_q   [0:LAST_RANK];
-    logic [4:0] pass_q   [0:ATAN_RANK-1];
-    logic       period_q [ATAN_RANK:UNWRAP_RANK-1];
-    logic [1:0] view_q   [ATAN_RANK:DIVIDER_RANK-1];
+    logic [LAST_RANK:0]                 valid_q;
+    logic [LAST_RANK:0]                 filler_q;
+    logic [LAST_RANK:0][7:0]            beat_q;
+    logic [ATAN_RANK-1:0][4:0]          pass_q;
+    logic [UNWRAP_RANK-1:ATAN_RANK]     period_q;
+    logic [DIVIDER_RANK-1:ATAN_RANK][1:0] view_q;
 
     logic [LAST_RANK:0] entering_valid;
     logic [LAST_RANK:0] stage_load;
