@@ -30,10 +30,13 @@ if {$kit eq "sky130"} {
     set cell_lef  $cell_dir/lef/sky130_fd_sc_hd.lef
     set sram_lef  $sram_dir/lef/$sram.lef
     set sdc_file  constraints/func.sdc
+    # and2_0 beside several other cells breaks the nitride poly cut spacing
+    # (npc.2), which the kit's DRC deck finds and the router does not
     set dont_use  {
         sky130_fd_sc_hd__probe_p_*
         sky130_fd_sc_hd__probec_p_*
         sky130_fd_sc_hd__lpflow_*
+        sky130_fd_sc_hd__and2_0
     }
 } else {
     set cell_dir  $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell
