@@ -131,7 +131,9 @@ set place_density       0.62
 set scan_chain_count    8
 set pclk_chain          7
 set scan_enable_port    scan_en
-set dont_use_cells      {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 beside several other cells breaks npc.2 in the kit's DRC deck
+set dont_use_cells      {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+                         sky130_fd_sc_hd__and2_0}
 
 # ------------------------------------------------------------------------------
 # Clock tree
