@@ -88,12 +88,14 @@ module psp_lane #(
             stage_load[rank] = advance & entering_valid[rank];
     end
 
-    // Valid and tag registers load on every advancing edge
+    // Valid and tag registers load on every advancing edge. Their clock also
+    // runs while the lane is in reset, so that a simulation from any start
+    // state resets them at a clock edge even when the reset net starts low.
     logic tag_clk;
 
     psp_clock_gate u_tag_gate (
         .clk         (clk),
-        .enable      (advance),
+        .enable      (advance | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (tag_clk)
     );
