@@ -66,21 +66,21 @@ bit for every input.
 
 The word formats are given in the following table.
 
-===================  ======  ========  ===========================================
-Quantity             Bits    Type      Scale
-===================  ======  ========  ===========================================
-sample I             16      unsigned  sensor counts
-C, S                 16      signed    half a step difference
-phase                16      unsigned  turn / 65,536
-modulation m         17      unsigned  counts x CORDIC gain (about 1.647)
-stored modulation    16      unsigned  min(m, 65,535)
-ratio R              16      unsigned  4.12 (RATIO register)
-unwrapped phase P    20      unsigned  4.16 turns
-weight w             6       unsigned  0 to 63
-c0, c1, c2           12/12/8 signed    Section 3.5
-height h             16      unsigned  height counts
-confidence           8       unsigned  sum of weights, 0 to 252
-===================  ======  ========  ===========================================
+===================  =======  ========  ===========================================
+Quantity             Bits     Type      Scale
+===================  =======  ========  ===========================================
+sample I             16       unsigned  sensor counts
+C, S                 16       signed    half a step difference
+phase                16       unsigned  turn / 65,536
+modulation m         17       unsigned  counts x CORDIC gain (about 1.647)
+stored modulation    16       unsigned  min(m, 65,535)
+ratio R              16       unsigned  4.12 (RATIO register)
+unwrapped phase P    20       unsigned  4.16 turns
+weight w             6        unsigned  0 to 63
+c0, c1, c2           12,12,8  signed    Section 3.5
+height h             16       unsigned  height counts
+confidence           8        unsigned  sum of weights, 0 to 252
+===================  =======  ========  ===========================================
 
 3.2 Accumulator
 ---------------
@@ -215,17 +215,17 @@ the pass, the beat and a filler flag (Section 6.4). The APB register file
 ``u_sample_slice``, ``u_coef_slice`` and ``u_height_slice``
 (``psp_stream_slice``, two entries) stand at the ports.
 
-=========================  ======================  =======================================  ======
-Instance (in ``u_lane0``,  Module                  Function                                 Stages
+=========================  ========================  =======================================  ======
+Instance (in ``u_lane0``,  Module                    Function                                 Ranks
 ``u_lane1``)
-=========================  ======================  =======================================  ======
-``u_acc``                  ``psp_accumulator``     Section 3.2                              2
-``u_atan``                 ``psp_arctangent``      quadrant fold, nine iteration stages     10
-``u_unwrap``               ``psp_unwrapper``       Section 3.4                              4
-``u_height``               ``psp_phase_to_height`` Section 3.5                              5
-``u_fusion``               ``psp_fusion``,         sums, then on view 3 the division        2 + 9
+=========================  ========================  =======================================  ======
+``u_acc``                  ``psp_accumulator``       Section 3.2                              3
+``u_atan``                 ``psp_arctangent``        quadrant fold, nine iteration stages     10
+``u_unwrap``               ``psp_unwrapper``         Section 3.4                              3
+``u_height``               ``psp_phase_to_height``   Section 3.5                              3
+``u_fusion``               ``psp_fusion``,           sums, then on view 3 the division        2 + 9
                            ``psp_divider``
-=========================  ======================  =======================================  ======
+=========================  ========================  =======================================  ======
 
 4.2 Advance and gating
 ----------------------
@@ -487,7 +487,10 @@ The cell area is read from the synthesized netlist, with the growth of the
 scan flip-flops and of placement added, and was 276,018 um2 at the first
 full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 2,139,073 um2, and the core is 1,850.1 x 1,156.0 um (the plan's estimate of
-400,000 um2 gave 1,966 x 1,229 um). The outline is frozen at RTL freeze.
+400,000 um2 gave 1,966 x 1,229 um). The RTL was frozen at commit
+``b285cf9``, and the outline with it: a core of 1,850.6 x 1,156.0 um
+(2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2), for
+288,251 um2 of standard cells in the signed-off layout.
 
 8.2 Macros
 ----------

@@ -20,3 +20,6 @@ are given in the following table, one row a run, in order.
    "007", "placement, trial global and detailed route", "+0.19 (-0.34)", "0 (-1.87)", "+0.23", "0", "0", "1,804,067"
    "008", "clock trees and global route, hold at ff", "-0.59", "n/a", "+0.10", "0", "n/a", "1,823,270"
    "008", "routed, repaired on extracted wires, filled, GDS, hold at ff", "+0.212", "0", "+0.092", "0", "0", "1,825,218"
+   "009", "whole sign-off, FAIL: npc.2 and the RTL comparison", "+0.167", "0", "+0.121", "0", "9", "1,822,060"
+   "010", "whole sign-off, FAIL: mutant check's base run", "+0.390", "0", "+0.068", "0", "0", "1,819,385"
+   "011", "whole sign-off, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
