@@ -47,10 +47,10 @@ set corner_libs     [dict create $slow_corner $slow_lib $fast_corner $fast_lib]
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Cell area that sizes the outline: measured from the netlist unless given.
-# Repair, tie cells and sizing in placement added 4.4 % to the synthesized
-# area with scan flops in the first placed run.
-set planned_cell_area   [flow_env FLOW_CELL_AREA ""]
+# Cell area that sizes the outline. Until RTL freeze it was measured from the
+# netlist, with 4.5 % for repair, tie cells and sizing in placement; the
+# outline is now frozen at the figure of the signed-off layout.
+set planned_cell_area   [flow_env FLOW_CELL_AREA 276389]
 set placement_growth    1.045
 set target_utilization  0.45
 set utilization_margin  0.025
