@@ -84,7 +84,8 @@ Section 11.
      - met5 straps in VGND and VPWR pairs 1.66 um apart, each macro placed
        with its lower ring stripes under one pair (Specification,
        Section 8.4).
-     - The first floorplan run, recorded in runs/.
+     - Run 005: both rails pass the grid check with every ring stripe
+       joined, and a trial route reaches all 712 connected memory pins.
    * - 7
      - The macro has only a typical view, and its sibling's view at 100 C
        would fail the half-period read by 0.5 ns.
@@ -92,8 +93,9 @@ Section 11.
      - Access is budgeted at 2.2 times typical, capture registers have no
        logic in front and stand beside the data pins, and the SRAM clock
        advance is capped at 0.5 ns. The figures are estimates.
-     - The placed timing report lists the sixteen read paths. The clock
-       script measures the SRAM clock advance at the slow and fast corners.
+     - The placed timing report lists the read paths of the eight read
+       ports (Run 007). The clock script measures the SRAM clock lead at
+       ss and ff in every mode, at most 0.22 ns in Run 008.
    * - 8
      - Samples (65535, 65535, 0, 0) give a magnitude of 76,310, which wraps
        in 16 bits to 10,774.
@@ -127,15 +129,16 @@ Section 11.
      - minor
      - The floorplan check measures standard-cell area over core area less
        macro area, and the README quotes both figures.
-     - The floorplan check in CI, seen to fail once on a bad input.
+     - The floorplan check in CI (44.6% in Run 011), seen to fail on a DEF
+       with two pins swapped.
    * - 13
      - ``m_height_tready`` is an input whose path reaches the advance
        register, and register-to-pin outputs have no buffer at the port.
      - minor
      - ``m_height_tready`` is budgeted as an input into the slice and the
        advance register, and each output has a buffer after its register.
-     - ``signoff run --early`` in CI and the electrical check of the first
-       full sign-off run.
+     - ``signoff run --early`` in CI, and the electrical and port checks of
+       Run 011.
    * - 14
      - A line abandoned in pass 0 leaves its own coefficient block in the
        input slice, so the next line takes it and every later line uses

@@ -17,8 +17,8 @@ The main physical figures are given in the following table.
 =========================  =================================================
 Figure                     Value
 =========================  =================================================
-Die                        1,860.24 x 1,166.88 um, long side south
-Core                       1,850.12 x 1,156.00 um, offset 5.06, 5.44 um
+Die                        1,860.70 x 1,166.88 um, long side south
+Core                       1,850.58 x 1,156.00 um, offset 5.06, 5.44 um
 Signal and clock routing   met1 to met4
 Supply pins                VPWR and VGND straps on met5
 Signal pins                158 on the south edge (met2), 102 on the west
