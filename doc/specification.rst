@@ -642,6 +642,13 @@ in one cycle and that no byte is read before it has been written. A line
 that used the data of an earlier line would differ from the model, because
 every line carries new random data.
 
+Three mutants of the sign-off command's draw survive every run, because
+they change only memory accesses that no port can show: a filler pixel's
+phase and coefficient reads, whose data the filler drops, and a rewrite of
+the coefficient word just written, on the empty slot after it. The bench
+also cannot show events that merge in a crossing, and it checks
+STATUS.RUNNING at two points only.
+
 11.2 Other checks
 -----------------
 

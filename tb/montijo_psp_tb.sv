@@ -74,6 +74,8 @@ module montijo_psp_tb;
     logic [31:0] pwdata;
     logic        pix_rst_n = 1'b1;
     logic        presetn   = 1'b1;
+    logic        test_mode = 1'b0;
+    logic        scan_en   = 1'b0;
     logic        starting  = 1'b1;
 
     always @(negedge bus.pix_clk) begin
@@ -87,6 +89,8 @@ module montijo_psp_tb;
         s_coef_tlast    = bus.s_coef_tlast;
         s_coef_tuser    = bus.s_coef_tuser;
         m_height_tready = bus.m_height_tready;
+        test_mode       = bus.test_mode;
+        scan_en         = bus.scan_en;
         if (!starting) begin
             pix_rst_n = bus.pix_rst_n;
             presetn   = bus.presetn;
@@ -148,8 +152,8 @@ module montijo_psp_tb;
         .pready          (bus.pready),
         .pslverr         (bus.pslverr),
         .irq             (bus.irq),
-        .scan_en         (1'b0),
-        .test_mode       (1'b0),
+        .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .scan_in         (8'h00),
         .scan_out        (scan_out)
     );

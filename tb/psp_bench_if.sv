@@ -27,6 +27,10 @@ interface psp_bench_if;
     logic        pclk = 1'b0;
     logic        presetn = 1'b1;
 
+    // Test
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
+
     // APB
     logic        psel = 1'b0;
     logic        penable = 1'b0;

@@ -824,7 +824,8 @@ package psp_bench_tests_pkg;
                 if (checks_armed) begin
                     if ($isunknown({vif.pready, vif.irq}))
                         fail($sformatf("unknown APB output: pready %b, irq %b", vif.pready, vif.irq));
-                    if ((apb_in_reset || vif.pclk_edge - apb_release_edge <= 3) && vif.pready !== 1'b0)
+                    // In test mode the reset releases at once
+                    if ((apb_in_reset || (!test_mode_on && vif.pclk_edge - apb_release_edge <= 3)) && vif.pready !== 1'b0)
                         fail($sformatf("pready high %0d edges after the APB reset", vif.pclk_edge - apb_release_edge));
                     if (apb_in_reset && vif.irq !== 1'b0)
                         fail("irq high during the APB reset");
@@ -853,7 +854,7 @@ package psp_bench_tests_pkg;
                             fail($sformatf("unknown APB response: pslverr %b, prdata %h", vif.pslverr, vif.prdata));
                         if (vif.pslverr !== !mapped(apb_current.address))
                             fail($sformatf("pslverr %b at address %h", vif.pslverr, apb_current.address));
-                        if (apb_waits != 0 && vif.pclk_edge - apb_release_edge > 8)
+                        if (apb_waits != 0 && (test_mode_on || vif.pclk_edge - apb_release_edge > 8))
                             fail($sformatf("APB transfer at %h took %0d wait states", apb_current.address, apb_waits));
                         if (apb_current.check && !apb_current.write)
                             check_read(apb_current.address, vif.prdata, $realtime - pclk_period_ns * 1ns);
@@ -1199,7 +1200,9 @@ package psp_bench_tests_pkg;
         // Line n stalls the beats whose index is n modulo 8, for one to four
         // cycles, so that across eight lines a stall starts at every beat while
         // the reads of pass 31 are in flight. Line 7 also stalls for 300 cycles
-        // at beat 247, across the start of the next line.
+        // at beat 247, across the start of the next line. Line 3 holds its
+        // last beat until the first beat of line 4 has waited behind it in the
+        // output slice for a few cycles.
         bit pattern_running = 1'b0;
 
         task run_stall_pattern(input int first_line);
@@ -1207,10 +1210,16 @@ package psp_bench_tests_pkg;
             int stalled_beat;
             int stalled_line;
             int phase;
+            bit holding_gap;
+            int gap_line;
+            int gap_cycles;
 
             remaining    = 0;
             stalled_beat = -1;
             stalled_line = -1;
+            holding_gap  = 1'b0;
+            gap_line     = -1;
+            gap_cycles   = 0;
             while (pattern_running) begin
                 @(posedge vif.pix_clk);
                 #1ns;
@@ -1223,11 +1232,25 @@ package psp_bench_tests_pkg;
                     if (phase == 7 && out_beat == 247)
                         remaining = 300;
                 end
-                sink_force_low = remaining > 0;
+
+                // Last beat of line 3 held across the gap to line 4
+                if (gap_line < 0 && phase == 3 && out_beat == BEATS - 1 && vif.m_height_tvalid === 1'b1) begin
+                    holding_gap = 1'b1;
+                    gap_line    = expected_lines[0].id + 1;
+                end
+                if (holding_gap) begin
+                    if (sample_sent_line == gap_line && sample_sent_position >= 31 * BEATS)
+                        gap_cycles++;
+                    holding_gap = gap_cycles <= LATENCY + 8;
+                end
+
+                sink_force_low = remaining > 0 || holding_gap;
                 if (remaining > 0)
                     remaining--;
             end
             sink_force_low = 1'b0;
+            if (gap_line < 0)
+                fail("bench: the last beat of line 3 was not held across the gap");
         endtask
 
         // ---------------------------------------------------------------------
@@ -1439,17 +1462,126 @@ package psp_bench_tests_pkg;
                 fail($sformatf("%0d sample beats taken with ENABLE at 0", sample_transfers - count_before));
         endtask
 
+        // Registers written during a long pixel reset reach the line that
+        // waits for its end. The transfer that was requested before the
+        // release is only a reference, so the line never runs on the values
+        // from before the write.
+        task write_in_pixel_reset();
+            int lines_before;
+
+            configure(1'b1, random_ratio(), random_weight());
+            wait_ns(400);
+            lines_before = output_lines;
+            fork
+                pulse_reset(1, 1000ns);
+            join_none
+            wait_ns(300);
+            apb_write(REG_RATIO, {16'b0, random_ratio()});
+            apb_write(REG_WEIGHT, {12'b0, random_weight()});
+            send_line(new_line(10, 10));
+            sample_hold = 1'b0;
+            wait_idle();
+            if (output_lines - lines_before != 1)
+                fail($sformatf("write in a pixel reset: %0d lines left, expected 1", output_lines - lines_before));
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Test mode
+        // ---------------------------------------------------------------------
+
+        bit test_mode_on = 1'b0;
+
+        // Reset pins as pulse_reset drives them, one change at a time
+        task drive_reset_pins(input int which, input logic level);
+            @(negedge vif.pix_clk);
+            #(0.25ns);
+            if (which[0])
+                vif.pix_rst_n = level;
+            if (which[1])
+                vif.presetn = level;
+            #(0.25ns);
+            if (!level && which[0])
+                pixel_reset_asserted();
+            if (!level && which[1])
+                apb_reset_asserted();
+            if (level && which[0]) begin
+                pix_in_reset     = 1'b0;
+                pix_release_edge = vif.pix_edge;
+            end
+            if (level && which[1])
+                apb_reset_released();
+        endtask
+
+        task drive_test_mode(input logic level);
+            @(negedge vif.pix_clk);
+            #(0.25ns);
+            vif.test_mode = level;
+            #(0.25ns);
+            test_mode_on = level;
+        endtask
+
+        // In test mode both resets come straight from their pins, so each one
+        // takes and releases at once. The mode changes only while both resets
+        // are held, and the engine carries no traffic in test mode, because
+        // every clock gate is open.
+        task test_mode_resets();
+            apb_result_t result;
+
+            drive_reset_pins(3, 1'b0);
+            wait_ns(RESET_MIN);
+            drive_test_mode(1'b1);
+            wait_ns(RESET_MIN);
+
+            // An APB transfer waiting for presetn completes without a wait state
+            fork
+                begin
+                    wait_ns(40);
+                    drive_reset_pins(2, 1'b1);
+                end
+            join_none
+            apb_transfer(1'b0, REG_ID, 32'h0, -1, 1'b1, result);
+            if (result.aborted || result.waits != 0)
+                fail($sformatf("test mode: first APB transfer after presetn took %0d wait states", result.waits));
+            expect_register_values();
+            status_reset_expect = 1;
+            apb_check(REG_STATUS);
+
+            // Pixel reset released: both inputs open once the configuration is in
+            drive_reset_pins(1, 1'b1);
+            wait_ns(400);
+            if (vif.s_sample_tready !== 1'b1 || vif.s_coef_tready !== 1'b1)
+                fail($sformatf("test mode: s_sample_tready %b, s_coef_tready %b after the pixel reset",
+                               vif.s_sample_tready, vif.s_coef_tready));
+            status_reset_expect = 0;
+            apb_check(REG_STATUS);
+
+            // Each reset takes at once
+            drive_reset_pins(1, 1'b0);
+            wait_ns(200);
+            status_reset_expect = 1;
+            apb_check(REG_STATUS);
+            drive_reset_pins(2, 1'b0);
+            wait_ns(RESET_MIN);
+            drive_test_mode(1'b0);
+            wait_ns(RESET_MIN);
+            drive_reset_pins(3, 1'b1);
+            status_reset_expect = -1;
+            wait_ns(300);
+            expect_register_values();
+        endtask
+
         task test_reset_alone();
             int lines_before;
 
-            // Both resets together at their minimum length start the run
+            // Both resets together at their minimum length start the run. The
+            // first line waits at the input from the release, and starts as
+            // soon as ENABLE has been received.
+            send_line(new_line(10, 10));
+            sample_hold = 1'b0;
             expect_register_values();
             apb_check(REG_STATUS);
             configure(1'b1, random_ratio(), random_weight());
             apb_write(REG_IRQ_ENABLE, 32'h1);
-            wait_ns(400);
-            send_line(new_line(10, 10));
-            sample_hold = 1'b0;
             wait_idle();
 
             // Pixel reset alone inside a line, with an APB access across it.
@@ -1520,6 +1652,12 @@ package psp_bench_tests_pkg;
             wait_idle();
             wait_ns(500);
             expect_register_values();
+
+            // Both resets in test mode, then a write in a long pixel reset
+            test_mode_resets();
+            write_in_pixel_reset();
+            wait_ns(500);
+            apb_check(REG_LINE_COUNT);
         endtask
 
         // ---------------------------------------------------------------------
@@ -1858,6 +1996,93 @@ package psp_bench_tests_pkg;
             wait_ns(500);
             apb_check(REG_LINE_COUNT);
             apb_check(REG_IRQ_STATUS);
+
+            merged_errors();
+        endtask
+
+        // ---------------------------------------------------------------------
+        // Events closer than the handshake
+        // ---------------------------------------------------------------------
+
+        // The first beats of a line, which the next line start abandons
+        function psp_line fragment(input int beats);
+            psp_line line;
+
+            line            = new_line(10, 10);
+            line.fault      = FAULT_EARLY_TUSER;
+            line.fault_pass = 0;
+            line.fault_beat = beats;
+            return line;
+        endfunction
+
+        // A line start that abandons the running fragment, a sample error. With
+        // twice set a second one follows four cycles later, while the first is
+        // still in the crossing. The burst leaves just after a rising edge of
+        // pclk, so every burst meets the same crossing delays. Returns that edge.
+        task error_burst(input bit twice, output longint start_edge);
+            while (sample_queue.size() != 0 || sample_presenting)
+                @(posedge vif.pix_clk);
+            wait_pix(10);
+            sample_hold = 1'b1;
+            if (twice)
+                send_line(fragment(3));
+            send_line(fragment(8));
+            @(posedge vif.pclk);
+            start_edge  = vif.pclk_edge;
+            sample_hold = 1'b0;
+        endtask
+
+        // The second error waits for the acknowledge of the first and then
+        // sets IRQ_STATUS again, so a clear at the first edge at which a read
+        // can show the first error leaves the bit set.
+        task merged_errors();
+            apb_result_t result;
+            longint      start_edge;
+            int          first_seen;
+
+            send_line(fragment(8));
+            sample_hold = 1'b0;
+
+            // The first sampling edge that shows the first error, from reads
+            // at even and then odd edges after the burst
+            first_seen = 1000;
+            for (int shift = 0; shift < 2; shift++) begin
+                wait_ns(300);
+                clear_irq_status();
+                error_burst(1'b1, start_edge);
+                for (int i = 0; i < 8; i++) begin
+                    apb_transfer(1'b0, REG_IRQ_STATUS, 32'h0, start_edge + shift + 2 * i + 2, 1'b0, result);
+                    if (result.data[EVENT_SAMPLE_ERROR] === 1'b1 && shift + 2 * i + 1 < first_seen)
+                        first_seen = shift + 2 * i + 1;
+                end
+            end
+            $display("NOTE IRQ_STATUS first shows a sample error %0d edges after the burst", first_seen);
+            if (first_seen > 16)
+                fail("IRQ_STATUS did not show the sample error within 16 edges of the burst");
+            else if (first_seen < 3)
+                fail($sformatf("IRQ_STATUS showed the sample error %0d edges after the burst", first_seen));
+
+            // Two errors: the bit is set again after the clear
+            wait_ns(300);
+            clear_irq_status();
+            error_burst(1'b1, start_edge);
+            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, 1'b0, result);
+            wait_ns(400);
+            expect_read(REG_IRQ_STATUS, 32'h2, 32'h2, "second sample error before the first was acknowledged");
+
+            // One error: the same clear leaves the bit clear
+            wait_ns(300);
+            clear_irq_status();
+            error_burst(1'b0, start_edge);
+            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, 1'b0, result);
+            wait_ns(400);
+            expect_read(REG_IRQ_STATUS, 32'h2, 32'h0, "one sample error cleared once seen");
+
+            // A pixel reset ends the running fragment and raises nothing
+            pulse_reset(1, RESET_MIN);
+            wait_ns(600);
+            apb_check(REG_IRQ_STATUS);
+            apb_check(REG_LINE_COUNT);
         endtask
 
         // ---------------------------------------------------------------------
