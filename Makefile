@@ -31,9 +31,10 @@ ci: lock function sim synth place check-floorplan equiv-layout early
 lock:
 	$(SIGNOFF) lock
 
-# Lock, design description, bench runs and mutants, by the sign-off command
+# Lock, design description, bench runs, coverage and mutants, by the sign-off
+# command; coverage is held from RTL freeze on
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps of the placed design, in every mode and corner

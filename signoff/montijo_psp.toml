@@ -26,8 +26,11 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The layout's copy of the abstract adds a gate area to each input, which the
+# kit's leaves out, so that the antenna check covers the memory inputs
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
