@@ -25,7 +25,7 @@ all: place
 
 test: ci
 
-ci: lock function sim synth place check-floorplan equiv-layout early
+ci: lock sim synth place check-floorplan equiv-layout early function
 	@echo "ci: every stage passed"
 
 lock:
