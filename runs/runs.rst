@@ -23,3 +23,4 @@ are given in the following table, one row a run, in order.
    "009", "whole sign-off, FAIL: npc.2 and the RTL comparison", "+0.167", "0", "+0.121", "0", "9", "1,822,060"
    "010", "whole sign-off, FAIL: mutant check's base run", "+0.390", "0", "+0.068", "0", "0", "1,819,385"
    "011", "whole sign-off, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
+   "012", "make signoff from a clean checkout, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
