@@ -83,7 +83,7 @@ Section 11.
      - serious
      - met5 straps in VGND and VPWR pairs 1.66 um apart, each macro placed
        with its lower ring stripes under one pair (Specification,
-       Section 8.4).
+       Section 8.5).
      - Run 005: both rails pass the grid check with every ring stripe
        joined, and a trial route reaches all 712 connected memory pins.
    * - 7

@@ -245,7 +245,7 @@ has no logic.
 
 Each stage's data registers load only when the pipeline advances and the
 pixel entering that stage belongs to a pass that uses the stage. Valid and tag
-registers load on every advancing edge. No clock gate is shared by a group of
+registers load on every advancing edge. No clock gate serves a group of
 stages, because a gate enabled from a group's input would hold the last
 pixels of a pass until the next pass that uses the group. The arctangent
 works in 2 passes of 8, the unwrapper, height and fusion stages in 1 of 8 and
@@ -477,7 +477,22 @@ ends on a synchronizer's first stage.
 8. Floorplan and clocking
 =========================
 
-8.1 Outline
+8.1 Size
+--------
+
+The block owner's request estimated about 37,000 placed cells. The first
+synthesis of the full RTL (Run 001) gave 19,934 cells at 12 arctangent
+iterations, 22,071 at 16 and 23,023 at 18, so no count in the allowed range
+of 12 to 18 comes near the estimate. The planned size is therefore corrected
+to 26,400 placed cells at ``ATAN_ITERATIONS`` = 18, the count of the first
+signed-off layout: 22,777 synthesized cells of the frozen RTL, with the port
+buffers, the clock trees, tie cells and the buffers of slew and hold repair
+added in layout (Run 011). Taps and fill cells are not counted. The
+specification's limits hold 53,000 cells, twice the corrected size, as the
+planned size that bounds synthesis, and the design is neither padded nor
+cut to meet a figure.
+
+8.2 Outline
 -----------
 
 The core is a 1.6:1 rectangle with the long side south, sized so that
@@ -492,14 +507,14 @@ full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 (2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2), for
 288,251 um2 of standard cells in the signed-off layout.
 
-8.2 Macros
+8.3 Macros
 ----------
 
 The macros stand in four columns of two below a north margin of about
 20 um, with a gap of about 30 um inside each column. Both are adjusted by a
 few tenths of a micron so that every macro's ring stripes lie under a met5
-strap pair (Section 8.4). The width left beside the four columns and the two
-20 um outer margins is shared between the two lane channels and the center
+strap pair (Section 8.5). The width left beside the four columns and the two
+20 um outer margins is split between the two lane channels and the center
 channel as 118 to 100, because the lane channels face 252 memory pins and the
 center channel 168. The widths across the core are given in the following
 table, from west to east. Lane 1 is the mirror image of lane 0.
@@ -534,7 +549,7 @@ height stage. It then comes down through fusion and the divider to the height
 pins. The sequencer sits at the center of the south band and the APB
 registers in its south-west corner.
 
-8.3 Pins
+8.4 Pins
 --------
 
 The south edge carries the 158 stream pins in the stripe fabric's bit order,
@@ -542,7 +557,7 @@ which is the pin order of the block. The west edge carries the APB, ``irq``
 and scan pins, 102 in all, beside the south band. The order is given in the
 Integration Notes, Section 2.
 
-8.4 Power grid
+8.5 Power grid
 --------------
 
 Signals and clocks use met1 to met4, and met5 carries supply only. The grid
@@ -556,7 +571,7 @@ VPWR pairs 1.66 um apart, and every macro is placed at a height where its
 lower ring stripes lie fully under one pair. The column pitch is a multiple
 of the strap pitch.
 
-8.5 Clock tree
+8.6 Clock tree
 --------------
 
 The ``pix_clk`` tree starts at the center of the south band. SRAM clock pins

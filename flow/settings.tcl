@@ -65,7 +65,7 @@ set sram_master         sky130_sram_1kbyte_1rw1r_32x256_8
 
 # The lane channels carry more memory pins than the center channel and were
 # the most congested at the first global route, so the width left beside the
-# columns is shared 118 to 100 between a lane channel and the center one.
+# columns is split 118 to 100 between a lane channel and the center one.
 set north_margin        20.0
 set outer_margin        20.0
 set lane_channel        118.0

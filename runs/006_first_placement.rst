@@ -51,7 +51,7 @@ showed both lane channels full along their length, the center channel less
 so and the outer margins nearly idle. Each lane channel faces 252 memory pins
 (the one-port memories' port 0 and the two-port memories' write port), the
 center channel 168 (both lanes' read ports), and these stay as the channels
-shrink. The width beside the columns was therefore shared by weights instead
+shrink. The width beside the columns was therefore split by weights instead
 of the planned 100 to 136, and a lower placement density was tried once. The
 results are given in the following table, with placement figures first and
 global route figures in parentheses.
@@ -75,4 +75,4 @@ of wire and more congestion, so the density stays at 0.62.
 
 Each setting was placed once, and the placement slack moves by about 1 ns
 between draws. No clock tree was built, and no timing repair ran. The
-specification's channel table (Section 8.2) still gives the planned widths.
+specification's channel table (Section 8.3) still gives the planned widths.

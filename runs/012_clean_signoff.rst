@@ -9,7 +9,7 @@
 build folder and an empty home folder, after CI had run there. It rebuilt
 synthesis, the layout to GDS, the IHP reference, the floorplan and clock
 checks, the project's own checks and the hand-off views, and then ran the
-whole sign-off command. It took 14 minutes on the shared machine. The
+whole sign-off command. It took 14 minutes with other jobs running on the same machine. The
 verdict was::
 
     SIGNOFF PASS montijo_psp: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 74000
+cells = 53000
 
 [limits]
 ir_drop_pct = 3.0
@@ -117,3 +117,7 @@ max    = 8192
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 48
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2171300
