@@ -16,8 +16,6 @@ SCAN_REPORT    ?= $(FLOW_RESULTS)/reports/scan_chains.txt
 SCAN_CHAINS    ?= 8
 IHP_NETLIST    ?= $(IHP_DIR)/montijo_psp.v
 RESET_X_RTL    ?= $(RTL_SKY130)
-COMPARE_LINES  ?= 4
-COMPARE_SEED   ?= 1
 
 # Kit cell models. The sky130 flip-flops and latches take 0.1 ns from clock
 # to output, because with none the simulator lets data race through the
@@ -75,20 +73,33 @@ reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv tb/sky130_sram_1kbyte_1rw1r_
 # IHP reference against the sky130 layout netlist
 # ------------------------------------------------------------------------------
 
-COMPARE_DIR = $(CHECKS_DIR)/ihp_compare
+COMPARE_DIR ?= $(CHECKS_DIR)/ihp_compare
+
+# The workload run of design.json, with the seed that the sim target gives it
+# (its place in the list) and the pixel clock period
+WORKLOAD_RUN = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+    runs = d["bench"]["plusargs"]; index = [r.split()[0] for r in runs].index("+test=workload"); \
+    print(index + 1, runs[index], "+period_ns=%g" % d["clocks"][0]["period_ns"])')
 
 # Both netlists name their top montijo_psp, so a run-time copy of the IHP one
 # takes another name. The copy is made afresh on every run, since the IHP
-# netlist may be given on the command line.
-ihp-compare: $(CHECK_NETLIST) $(IHP_NETLIST) tests/ihp_compare/ihp_compare_tb.sv \
-             model/psp_model_pkg.sv tb/psp_bench_pkg.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+# netlist may be given on the command line. A netlist that is not the one
+# proved equal to the RTL is still simulated, and the run then fails.
+ihp-compare: $(IHP_DIR)/equiv/pass $(CHECK_NETLIST) $(IHP_NETLIST) tests/ihp_compare/ihp_compare_tb.sv \
+             $(BENCH_SOURCES) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv design.json
 	@mkdir -p $(COMPARE_DIR)
 	@echo "ihp-compare: IHP $(IHP_NETLIST) against the $(CHECK_STAGE) sky130 netlist $(CHECK_NETLIST)"
+	@test -n "$(word 2,$(WORKLOAD_RUN))" || { echo "ihp-compare: no +test=workload run in design.json"; exit 1; }
+	@echo "ihp-compare: bench run $(wordlist 2,99,$(WORKLOAD_RUN)), seed $(word 1,$(WORKLOAD_RUN))"
 	sed -E 's/^module montijo_psp *\(/module montijo_psp_ihp(/' $(IHP_NETLIST) > $(COMPARE_DIR)/montijo_psp_ihp.v
 	@test "$$(grep -c '^module montijo_psp_ihp(' $(COMPARE_DIR)/montijo_psp_ihp.v)" = 1 \
 	    || { echo "ihp-compare: top of $(IHP_NETLIST) not renamed"; exit 1; }
-	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) $(IHP_MODELS) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-	    model/psp_model_pkg.sv tb/psp_bench_pkg.sv $(CHECK_NETLIST) $(COMPARE_DIR)/montijo_psp_ihp.v \
-	    tests/ihp_compare/ihp_compare_tb.sv +lines=$(COMPARE_LINES) +seed=$(COMPARE_SEED) \
+	@proved=1; cmp -s $(IHP_NETLIST) $(IHP_DIR)/equiv/in/montijo_psp.v || { proved=0; \
+	    echo "ihp-compare: $(IHP_NETLIST) is not the netlist proved in $(IHP_DIR)/equiv, so the run fails"; }; \
+	$(SIM) $(SIM_FLAGS) --timescale 1ns/1ps --seed $(word 1,$(WORKLOAD_RUN)) $(SKY130_MODELS) \
+	    tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $(CHECK_NETLIST) $(BENCH_SOURCES) $(IHP_MODELS) \
+	    $(COMPARE_DIR)/montijo_psp_ihp.v tests/ihp_compare/ihp_compare_tb.sv \
+	    --top montijo_psp_tb --top ihp_compare_tb $(wordlist 2,99,$(WORKLOAD_RUN)) \
 	    > $(COMPARE_DIR)/run.log 2>&1; \
-	    $(call check_verdict,$(COMPARE_DIR)/run.log,COMPARE)
+	    $(call check_verdict,$(COMPARE_DIR)/run.log,COMPARE); \
+	    [ $$proved -eq 1 ]

@@ -1,349 +1,215 @@
 // =============================================================================
-// ihp_compare_tb.sv : sky130 and IHP netlists on one workload
+// ihp_compare_tb.sv : IHP netlist beside the bench's sky130 design
 // =============================================================================
 
 `timescale 1ns / 1ps
 
+// The bench's top, montijo_psp_tb, runs unchanged as a second root and
+// drives and checks the sky130 netlist. The IHP netlist takes its inputs
+// from the ports of that design, and the outputs are compared where the
+// bench samples them, 0.1 ns before each rising edge.
 module ihp_compare_tb;
 
-    import psp_model_pkg::*;
     import psp_bench_pkg::*;
 
-    localparam realtime PIX_PERIOD  = 12.5ns;
-    localparam realtime PCLK_PERIOD = 25.0ns;
-    localparam realtime PCLK_PHASE  = 7.3ns;
-    localparam realtime RESET_MIN   = 75ns;
+    // The bench's workload sends four lines
+    localparam int LINES          = 4;
+    localparam int EXPECTED_BEATS = LINES * BEATS;
+    localparam int REPORTED       = 10;
 
     // -------------------------------------------------------------------------
-    // Clocks and resets
+    // IHP netlist
     // -------------------------------------------------------------------------
 
-    logic pix_clk = 1'b0;
-    logic pclk    = 1'b0;
-    logic pix_rst_n;
-    logic presetn;
-
-    always #(PIX_PERIOD / 2.0) pix_clk = ~pix_clk;
-
-    initial begin
-        #(PCLK_PHASE);
-        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-    end
-
-    // Both resets fall from unknown at time zero, which the asynchronous
-    // clears take as an edge, and are held for their minimum length.
-    initial begin
-        pix_rst_n = 1'b0;
-        presetn   = 1'b0;
-        #(RESET_MIN);
-        pix_rst_n = 1'b1;
-        presetn   = 1'b1;
-    end
-
-    // -------------------------------------------------------------------------
-    // Shared inputs
-    // -------------------------------------------------------------------------
-
-    logic [31:0] s_sample_tdata  = 32'h0;
-    logic        s_sample_tvalid = 1'b0;
-    logic        s_sample_tlast  = 1'b0;
-    logic        s_sample_tuser  = 1'b0;
-    logic [63:0] s_coef_tdata    = 64'h0;
-    logic        s_coef_tvalid   = 1'b0;
-    logic        s_coef_tlast    = 1'b0;
-    logic        s_coef_tuser    = 1'b0;
-    logic        m_height_tready = 1'b1;
-    logic        psel            = 1'b0;
-    logic        penable         = 1'b0;
-    logic        pwrite          = 1'b0;
-    logic [11:0] paddr           = 12'h0;
-    logic [31:0] pwdata          = 32'h0;
-
-    // -------------------------------------------------------------------------
-    // Netlists
-    // -------------------------------------------------------------------------
-
-    typedef struct packed {
-        logic        s_sample_tready;
-        logic        s_coef_tready;
-        logic [47:0] m_height_tdata;
-        logic        m_height_tvalid;
-        logic        m_height_tlast;
-        logic        m_height_tuser;
-        logic [31:0] prdata;
-        logic        pready;
-        logic        pslverr;
-        logic        irq;
-    } outputs_t;
-
-    outputs_t sky130;
-    outputs_t ihp;
-
-    montijo_psp dut_sky130 (
-        .s_sample_tdata  (s_sample_tdata),
-        .s_sample_tvalid (s_sample_tvalid),
-        .s_sample_tready (sky130.s_sample_tready),
-        .s_sample_tlast  (s_sample_tlast),
-        .s_sample_tuser  (s_sample_tuser),
-        .s_coef_tdata    (s_coef_tdata),
-        .s_coef_tvalid   (s_coef_tvalid),
-        .s_coef_tready   (sky130.s_coef_tready),
-        .s_coef_tlast    (s_coef_tlast),
-        .s_coef_tuser    (s_coef_tuser),
-        .m_height_tdata  (sky130.m_height_tdata),
-        .m_height_tvalid (sky130.m_height_tvalid),
-        .m_height_tready (m_height_tready),
-        .m_height_tlast  (sky130.m_height_tlast),
-        .m_height_tuser  (sky130.m_height_tuser),
-        .pix_clk         (pix_clk),
-        .pix_rst_n       (pix_rst_n),
-        .pclk            (pclk),
-        .presetn         (presetn),
-        .psel            (psel),
-        .penable         (penable),
-        .pwrite          (pwrite),
-        .paddr           (paddr),
-        .pwdata          (pwdata),
-        .prdata          (sky130.prdata),
-        .pready          (sky130.pready),
-        .pslverr         (sky130.pslverr),
-        .irq             (sky130.irq),
-        .scan_en         (1'b0),
-        .test_mode       (1'b0),
-        .scan_in         (8'h00),
-        .scan_out        ()
-    );
+    logic        s_sample_tready;
+    logic        s_coef_tready;
+    logic [47:0] m_height_tdata;
+    logic        m_height_tvalid;
+    logic        m_height_tlast;
+    logic        m_height_tuser;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+    logic        irq;
 
     montijo_psp_ihp dut_ihp (
-        .s_sample_tdata  (s_sample_tdata),
-        .s_sample_tvalid (s_sample_tvalid),
-        .s_sample_tready (ihp.s_sample_tready),
-        .s_sample_tlast  (s_sample_tlast),
-        .s_sample_tuser  (s_sample_tuser),
-        .s_coef_tdata    (s_coef_tdata),
-        .s_coef_tvalid   (s_coef_tvalid),
-        .s_coef_tready   (ihp.s_coef_tready),
-        .s_coef_tlast    (s_coef_tlast),
-        .s_coef_tuser    (s_coef_tuser),
-        .m_height_tdata  (ihp.m_height_tdata),
-        .m_height_tvalid (ihp.m_height_tvalid),
-        .m_height_tready (m_height_tready),
-        .m_height_tlast  (ihp.m_height_tlast),
-        .m_height_tuser  (ihp.m_height_tuser),
-        .pix_clk         (pix_clk),
-        .pix_rst_n       (pix_rst_n),
-        .pclk            (pclk),
-        .presetn         (presetn),
-        .psel            (psel),
-        .penable         (penable),
-        .pwrite          (pwrite),
-        .paddr           (paddr),
-        .pwdata          (pwdata),
-        .prdata          (ihp.prdata),
-        .pready          (ihp.pready),
-        .pslverr         (ihp.pslverr),
-        .irq             (ihp.irq),
-        .scan_en         (1'b0),
-        .test_mode       (1'b0),
-        .scan_in         (8'h00),
+        .s_sample_tdata  (montijo_psp_tb.dut.s_sample_tdata),
+        .s_sample_tvalid (montijo_psp_tb.dut.s_sample_tvalid),
+        .s_sample_tready (s_sample_tready),
+        .s_sample_tlast  (montijo_psp_tb.dut.s_sample_tlast),
+        .s_sample_tuser  (montijo_psp_tb.dut.s_sample_tuser),
+        .s_coef_tdata    (montijo_psp_tb.dut.s_coef_tdata),
+        .s_coef_tvalid   (montijo_psp_tb.dut.s_coef_tvalid),
+        .s_coef_tready   (s_coef_tready),
+        .s_coef_tlast    (montijo_psp_tb.dut.s_coef_tlast),
+        .s_coef_tuser    (montijo_psp_tb.dut.s_coef_tuser),
+        .m_height_tdata  (m_height_tdata),
+        .m_height_tvalid (m_height_tvalid),
+        .m_height_tready (montijo_psp_tb.dut.m_height_tready),
+        .m_height_tlast  (m_height_tlast),
+        .m_height_tuser  (m_height_tuser),
+        .pix_clk         (montijo_psp_tb.dut.pix_clk),
+        .pix_rst_n       (montijo_psp_tb.dut.pix_rst_n),
+        .pclk            (montijo_psp_tb.dut.pclk),
+        .presetn         (montijo_psp_tb.dut.presetn),
+        .psel            (montijo_psp_tb.dut.psel),
+        .penable         (montijo_psp_tb.dut.penable),
+        .pwrite          (montijo_psp_tb.dut.pwrite),
+        .paddr           (montijo_psp_tb.dut.paddr),
+        .pwdata          (montijo_psp_tb.dut.pwdata),
+        .prdata          (prdata),
+        .pready          (pready),
+        .pslverr         (pslverr),
+        .irq             (irq),
+        .scan_en         (montijo_psp_tb.dut.scan_en),
+        .test_mode       (montijo_psp_tb.dut.test_mode),
+        .scan_in         (montijo_psp_tb.dut.scan_in),
         .scan_out        ()
     );
 
     // -------------------------------------------------------------------------
-    // Comparison
+    // Outputs side by side
     // -------------------------------------------------------------------------
 
-    longint cycles           = 0;
-    longint beats            = 0;
-    longint lines_out        = 0;
-    longint mismatches       = 0;
-    longint other_mismatches = 0;
-    bit     comparing        = 1'b0;
+    // Height stream as {tvalid, tlast, tuser, tdata}. scan_out is left out,
+    // because only the sky130 netlist has its chains stitched and the IHP
+    // netlist ties it to 0.
+    wire [50:0] height_sky130 = {montijo_psp_tb.dut.m_height_tvalid, montijo_psp_tb.dut.m_height_tlast,
+                                 montijo_psp_tb.dut.m_height_tuser, montijo_psp_tb.dut.m_height_tdata};
+    wire [50:0] height_ihp    = {m_height_tvalid, m_height_tlast, m_height_tuser, m_height_tdata};
+    wire [52:0] pixel_sky130  = {montijo_psp_tb.dut.s_sample_tready, montijo_psp_tb.dut.s_coef_tready,
+                                 height_sky130};
+    wire [52:0] pixel_ihp     = {s_sample_tready, s_coef_tready, height_ihp};
+    wire [34:0] apb_sky130    = {montijo_psp_tb.dut.pready, montijo_psp_tb.dut.pslverr, montijo_psp_tb.dut.irq,
+                                 montijo_psp_tb.dut.prdata};
+    wire [34:0] apb_ihp       = {pready, pslverr, irq, prdata};
 
-    // The height stream is compared in every pix_clk cycle after reset, its
-    // tvalid always and its data, tlast and tuser on valid beats. Unknown
-    // bits count as a difference. The scan outputs are left out, because only the
-    // sky130 netlist has its chains stitched.
-    always @(negedge pix_clk) begin
-        if (comparing) begin
-            cycles++;
-            if (sky130.m_height_tvalid !== ihp.m_height_tvalid
-                || $isunknown(sky130.m_height_tvalid)
-                || (sky130.m_height_tvalid === 1'b1
-                    && ({sky130.m_height_tdata, sky130.m_height_tlast, sky130.m_height_tuser}
-                        !== {ihp.m_height_tdata, ihp.m_height_tlast, ihp.m_height_tuser}
-                        || $isunknown({sky130.m_height_tdata, sky130.m_height_tlast, sky130.m_height_tuser})))) begin
-                if (mismatches < 10)
-                    $display("COMPARE FAIL %t beat %0d: sky130 valid %b last %b user %b data %h, IHP valid %b last %b user %b data %h",
-                             $realtime, beats, sky130.m_height_tvalid, sky130.m_height_tlast, sky130.m_height_tuser,
-                             sky130.m_height_tdata, ihp.m_height_tvalid, ihp.m_height_tlast, ihp.m_height_tuser,
-                             ihp.m_height_tdata);
-                mismatches++;
+    // -------------------------------------------------------------------------
+    // Counts
+    // -------------------------------------------------------------------------
+
+    bit      pix_comparing    = 1'b0;
+    bit      apb_comparing    = 1'b0;
+    longint  pix_cycles       = 0;
+    longint  pclk_cycles      = 0;
+    longint  beats            = 0;
+    longint  lines_out        = 0;
+    longint  beat_mismatches  = 0;
+    longint  pixel_mismatches = 0;
+    longint  apb_mismatches   = 0;
+    realtime first_mismatch   = -1.0;
+
+    // The first few of each kind are reported
+    function void note_mismatch(input longint count, input string message);
+        if (first_mismatch < 0.0)
+            first_mismatch = $realtime;
+        if (count <= REPORTED)
+            $display("MISMATCH %.1f ns %s", $realtime, message);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Pixel clock domain
+    // -------------------------------------------------------------------------
+
+    // Comparison starts at the first sample with the pixel reset asserted
+    always @(montijo_psp_tb.bus.pix_sample) begin
+        logic offered;
+        logic height_differs;
+
+        if (montijo_psp_tb.dut.pix_rst_n === 1'b0)
+            pix_comparing = 1'b1;
+        if (pix_comparing) begin
+            pix_cycles++;
+
+            // Height stream, with data, tlast and tuser while either side offers a beat
+            offered        = height_sky130[50] === 1'b1 || height_ihp[50] === 1'b1;
+            height_differs = height_sky130[50] !== height_ihp[50]
+                             || (offered && (height_sky130 !== height_ihp || $isunknown(height_sky130)));
+            if (height_differs) begin
+                beat_mismatches++;
+                note_mismatch(beat_mismatches,
+                              $sformatf("height beat %0d: sky130 valid %b last %b user %b data %h, IHP valid %b last %b user %b data %h",
+                                        beats, height_sky130[50], height_sky130[49], height_sky130[48],
+                                        height_sky130[47:0], height_ihp[50], height_ihp[49], height_ihp[48],
+                                        height_ihp[47:0]));
             end
-            if (sky130.m_height_tvalid === 1'b1 && m_height_tready === 1'b1) begin
+            if (height_sky130[50] === 1'b1 && montijo_psp_tb.dut.m_height_tready === 1'b1) begin
                 beats++;
-                if (sky130.m_height_tlast === 1'b1)
+                if (height_sky130[49] === 1'b1)
                     lines_out++;
             end
-            if ({sky130.s_sample_tready, sky130.s_coef_tready} !== {ihp.s_sample_tready, ihp.s_coef_tready}) begin
-                if (other_mismatches < 10)
-                    $display("COMPARE FAIL %t tready sky130 %b %b, IHP %b %b", $realtime, sky130.s_sample_tready,
-                             sky130.s_coef_tready, ihp.s_sample_tready, ihp.s_coef_tready);
-                other_mismatches++;
-            end
-        end
-    end
 
-    always @(negedge pclk) begin
-        if (comparing) begin
-            if ({sky130.pready, sky130.pslverr, sky130.irq} !== {ihp.pready, ihp.pslverr, ihp.irq}
-                || (sky130.pready === 1'b1 && sky130.prdata !== ihp.prdata)) begin
-                if (other_mismatches < 10)
-                    $display("COMPARE FAIL %t APB sky130 %b %b %b %h, IHP %b %b %b %h", $realtime, sky130.pready,
-                             sky130.pslverr, sky130.irq, sky130.prdata, ihp.pready, ihp.pslverr, ihp.irq,
-                             ihp.prdata);
-                other_mismatches++;
+            // Both tready outputs, and the height data between beats
+            if (!height_differs && pixel_sky130 !== pixel_ihp) begin
+                pixel_mismatches++;
+                note_mismatch(pixel_mismatches, $sformatf("pixel outputs in cycle %0d: sky130 %h, IHP %h", pix_cycles,
+                                                          pixel_sky130, pixel_ihp));
             end
         end
     end
 
     // -------------------------------------------------------------------------
-    // APB
+    // APB clock domain
     // -------------------------------------------------------------------------
 
-    task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-        @(negedge pclk);
-        psel   = 1'b1;
-        pwrite = 1'b1;
-        paddr  = address;
-        pwdata = data;
-        @(negedge pclk);
-        penable = 1'b1;
-        while (sky130.pready !== 1'b1)
-            @(negedge pclk);
-        @(negedge pclk);
-        psel    = 1'b0;
-        penable = 1'b0;
-        pwrite  = 1'b0;
-    endtask
-
-    // -------------------------------------------------------------------------
-    // Streams
-    // -------------------------------------------------------------------------
-
-    // Lines follow back to back. Each coefficient block is offered once the
-    // samples of pass 8v have gone, as the frame store does, and both
-    // sources hold their beat until the sky130 netlist takes it.
-    psp_line lines [$];
-    longint  samples_sent = 0;
-
-    task automatic send_samples();
-        foreach (lines[index]) begin
-            for (int pass = 0; pass < PSP_PASSES; pass++) begin
-                for (int beat = 0; beat < BEATS; beat++) begin
-                    s_sample_tvalid = 1'b1;
-                    s_sample_tdata  = {lines[index].samples[2 * beat + 1][pass], lines[index].samples[2 * beat][pass]};
-                    s_sample_tlast  = beat == BEATS - 1;
-                    s_sample_tuser  = pass == 0 && beat == 0;
-                    wait_transfer(1'b0);
-                    samples_sent++;
-                end
+    always @(montijo_psp_tb.bus.pclk_sample) begin
+        if (montijo_psp_tb.dut.presetn === 1'b0)
+            apb_comparing = 1'b1;
+        if (apb_comparing) begin
+            pclk_cycles++;
+            if (apb_sky130 !== apb_ihp) begin
+                apb_mismatches++;
+                note_mismatch(apb_mismatches,
+                              $sformatf("APB outputs in cycle %0d: sky130 pready %b pslverr %b irq %b prdata %h, IHP %b %b %b %h",
+                                        pclk_cycles, apb_sky130[34], apb_sky130[33], apb_sky130[32], apb_sky130[31:0],
+                                        apb_ihp[34], apb_ihp[33], apb_ihp[32], apb_ihp[31:0]));
             end
         end
-        s_sample_tvalid = 1'b0;
-    endtask
-
-    task automatic send_coefficients();
-        foreach (lines[index]) begin
-            for (int view = 0; view < PSP_VIEWS; view++) begin
-                s_coef_tvalid = 1'b0;
-                while (samples_sent < longint'(index) * PSP_PASSES * BEATS + (8 * view + 1) * BEATS)
-                    @(negedge pix_clk);
-                for (int beat = 0; beat < BEATS; beat++) begin
-                    s_coef_tvalid = 1'b1;
-                    s_coef_tdata  = {lines[index].coefs[2 * beat + 1][view], lines[index].coefs[2 * beat][view]};
-                    s_coef_tlast  = beat == BEATS - 1;
-                    s_coef_tuser  = view == 0 && beat == 0;
-                    wait_transfer(1'b1);
-                end
-            end
-        end
-        s_coef_tvalid = 1'b0;
-    endtask
-
-    // tready changes only at rising edges, so its value at a falling edge
-    // tells whether the next rising edge takes the beat
-    task automatic wait_transfer(input bit coefficient);
-        bit taken;
-        do begin
-            taken = (coefficient ? sky130.s_coef_tready : sky130.s_sample_tready) === 1'b1;
-            @(negedge pix_clk);
-        end while (!taken);
-    endtask
+    end
 
     // -------------------------------------------------------------------------
-    // Run
+    // Verdict
     // -------------------------------------------------------------------------
 
-    int line_count = 4;
-    int seed       = 1;
-    int min_beats;
+    // The bench ends the run, with $finish when it passes and $fatal when it
+    // fails, so the verdict is given here.
+    final begin
+        bit    bench_passed;
+        string reasons [$];
+        string verdict;
 
-    initial begin
-        psp_line line;
+        bench_passed = montijo_psp_tb.bench != null && montijo_psp_tb.bench.finished
+                       && montijo_psp_tb.bench.failures == 0;
 
-        $timeformat(-9, 1, " ns", 12);
-        void'($value$plusargs("lines=%d", line_count));
-        if ($value$plusargs("seed=%d", seed))
-            void'($urandom(seed));
-        if (line_count < 1)
-            $fatal(1, "COMPARE FAIL no lines to send");
-        min_beats = line_count * BEATS;
-
-        for (int index = 0; index < line_count; index++) begin
-            line = new(index);
-            line.fill(15, 10);
-            lines.push_back(line);
-        end
-
-        @(posedge presetn);
-        comparing = 1'b1;
-
-        // Random ratio, threshold and weight shift, as in the workload
-        apb_write(12'h010, 32'h0000_0007);
-        apb_write(12'h014, {16'b0, 16'($urandom_range(16'hF000, 16'h1000))});
-        apb_write(12'h018, {12'b0, 4'($urandom_range(11, 6)), 16'($urandom_range(2048, 128))});
-        apb_write(12'h004, 32'h0000_0001);
-        #300ns;
-
-        @(negedge pix_clk);
-        fork
-            send_samples();
-            send_coefficients();
-        join
-        fork : draining
-            wait (lines_out >= line_count);
-            #(2 * PSP_PASSES * BEATS * PIX_PERIOD);
-        join_any
-        disable draining;
-        repeat (100)
-            @(negedge pix_clk);
-
-        // ---------------------------------------------------------------------
-        // Verdict
-        // ---------------------------------------------------------------------
-
-        $display("compared %0d cycles, %0d lines of %0d sent", cycles, lines_out, line_count);
+        $display("compared %0d height beats of %0d expected, %0d lines of %0d, %0d pix_clk and %0d pclk cycles",
+                 beats, EXPECTED_BEATS, lines_out, LINES, pix_cycles, pclk_cycles);
         $display("FIGURE ihp_beats %0d", beats);
-        $display("FIGURE ihp_mismatches %0d", mismatches);
-        $display("FIGURE ihp_port_mismatches %0d", other_mismatches);
-        if (mismatches != 0 || other_mismatches != 0)
-            $fatal(1, "COMPARE FAIL the netlists differ in %0d height cycles and %0d other port samples",
-                   mismatches, other_mismatches);
-        if (beats < min_beats)
-            $fatal(1, "COMPARE FAIL %0d height beats, at least %0d expected", beats, min_beats);
-        $display("COMPARE PASS");
-        $finish;
+        $display("FIGURE ihp_lines %0d", lines_out);
+        $display("FIGURE ihp_cycles %0d", pix_cycles);
+        $display("FIGURE ihp_mismatches %0d", beat_mismatches);
+        $display("FIGURE ihp_port_mismatches %0d", pixel_mismatches + apb_mismatches);
+
+        if (!bench_passed)
+            reasons.push_back("the bench did not pass on the sky130 netlist");
+        if (beat_mismatches != 0)
+            reasons.push_back($sformatf("%0d cycles differ on the height stream", beat_mismatches));
+        if (pixel_mismatches + apb_mismatches != 0)
+            reasons.push_back($sformatf("%0d pix_clk and %0d pclk cycles differ on other outputs", pixel_mismatches,
+                                        apb_mismatches));
+        if (first_mismatch >= 0.0)
+            reasons.push_back($sformatf("the first difference at %.1f ns", first_mismatch));
+        if (beats != EXPECTED_BEATS || lines_out != LINES)
+            reasons.push_back($sformatf("%0d beats in %0d lines", beats, lines_out));
+
+        if (reasons.size() == 0) begin
+            $display("COMPARE PASS");
+        end else begin
+            verdict = reasons[0];
+            for (int i = 1; i < reasons.size(); i++)
+                verdict = {verdict, ", ", reasons[i]};
+            $display("COMPARE FAIL: %s", verdict);
+            $error("the IHP comparison failed");
+        end
     end
 
 endmodule
