@@ -513,29 +513,41 @@ full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 The macros stand in four columns of two below a north margin of about
 20 um, with a gap of about 30 um inside each column. Both are adjusted by a
 few tenths of a micron so that every macro's ring stripes lie under a met5
-strap pair (Section 8.5). The width left beside the four columns and the two
-20 um outer margins is split between the two lane channels and the center
-channel as 118 to 100, because the lane channels face 252 memory pins and the
-center channel 168. The widths across the core are given in the following
-table, from west to east. Lane 1 is the mirror image of lane 0.
+strap pair (Section 8.5). The outer columns stand flush with the core's west
+and east edges, and the width left beside the four columns is split between
+the two lane channels and the center channel as 118 to 100, because the lane
+channels face 252 memory pins and the center channel 168. The widths across
+the core are given in the following table, from west to east. Lane 1 is the
+mirror image of lane 0. The east column is set from the east edge and
+rounded down to the site grid, so it stands 0.4 um inside that edge and the
+lane 1 channel is half a micron narrower than lane 0's (Run 013).
 
 =========================  =========
 Part                       Width, um
 =========================  =========
-west margin                20.0
 lane 0 outer column        397.5
-lane 0 channel             77.3
+lane 0 channel             91.5
 lane 0 inner column        397.5
-center channel             65.5
+center channel             77.7
 lane 1 inner column        397.5
-lane 1 channel             77.3
+lane 1 channel             91.0
 lane 1 outer column        397.5
-east margin                20.0
-total                      1,850.1
+east edge                  0.4
+total                      1,850.6
 =========================  =========
 
+Global placement keeps out of three kinds of area, which the legalizer may
+still use for the cells that it moves. The mouths of the channels, 25 um
+above and below the lower memories' south edge, keep room for the wires that
+turn into the south band. The 30 um gap inside each column is closed by
+memories on both long sides, and the north margin above each column carries
+the upper memories' address and select pins to the channels, so both are
+kept for wires.
+
 The outer column holds the one-port memories, coefficients above phase, with
-their port-0 side facing the lane channel. The inner column holds the
+their port-0 side facing the lane channel. Their port 1 is tied off, and its
+two inputs on the outer side (``clk1``, ``addr1[0]``) are reached through the
+5 um between the core and die edges. The inner column holds the
 two-port memories, weighted sums above sine and cosine sums, with the write
 side facing the lane channel and the read side the center channel. The
 columns take 22.1 + 2 x 479.78 + 30.2 = 1,011.8 um from the north edge,

@@ -120,12 +120,15 @@ if {$lane_width < $channel_min} {
     error "lane channel of [microns $lane_width] um is under $channel_min um"
 }
 
+# The east column is set from the east edge, so that rounding to the site
+# grid never pushes it out of the core.
 set column_x {}
 set x $outer_margin
-foreach channel [list $lane_width $center_width $lane_width 0] {
+foreach channel [list $lane_width $center_width $lane_width] {
     lappend column_x [expr {$core_space_x + [snap $x $site_width]}]
     set x [expr {$x + $macro_width + $channel}]
 }
+lappend column_x [expr {$core_space_x + [snap_down [expr {$core_width - $outer_margin - $macro_width}] $site_width]}]
 
 # The column pitch is a whole number of top strap pitches, so every memory's
 # lower ring stripes meet the same pair of met5 straps.
@@ -178,6 +181,14 @@ foreach west [lrange $column_x 0 2] east [lrange $column_x 1 3] {
 foreach x $column_x {
     create_blockage -soft -region [list [expr {$x - $macro_halo}] [expr {$lower_y + $macro_height}] \
         [expr {$x + $macro_width + $macro_halo}] $upper_y]
+}
+
+# Above the columns the north margin carries the upper memories' address
+# and select pins to the channels. Cells spilled there from the height stage
+# detoured nets by up to 2 mm, so global placement keeps out of it too.
+foreach x $column_x {
+    create_blockage -soft -region [list [expr {$x - $macro_halo}] [expr {$upper_y + $macro_height}] \
+        [expr {$x + $macro_width + $macro_halo}] [expr {$core_space_y + $core_height}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -239,13 +250,10 @@ set west_pitch [snap_down [expr {$west_span / ([llength $west_pins] - 1)}] $west
 set west_pitch [expr {max($west_pitch, $west_pin_tracks * $west_track)}]
 set west_length [expr {$west_pitch * ([llength $west_pins] - 1)}]
 
-# A band too low for the group at the least pitch lets it rise beside the
-# outer column, whose west margin carries only the tied port-1 pins.
-if {$west_length <= $west_span} {
-    set west_start [expr {$core_space_y + $south_band / 2 - $west_length / 2}]
-} else {
-    set west_start [expr {$core_space_y + $west_pin_keepout}]
+if {$west_length > $west_span} {
+    error "west pins need [microns $west_length] um beside a south band of [microns $west_span] um"
 }
+set west_start [expr {$core_space_y + $south_band / 2 - $west_length / 2}]
 set west_start [expr {[snap $west_start $west_track] + $west_track / 2}]
 
 set index 0

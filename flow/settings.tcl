@@ -66,8 +66,10 @@ set sram_master         sky130_sram_1kbyte_1rw1r_32x256_8
 # The lane channels carry more memory pins than the center channel and were
 # the most congested at the first global route, so the width left beside the
 # columns is split 118 to 100 between a lane channel and the center one.
+# The outer columns stand flush with the core's east and west edges. The
+# margins beside them were nearly idle, and their width serves the channels.
 set north_margin        20.0
-set outer_margin        20.0
+set outer_margin        0.0
 set lane_channel        118.0
 set center_channel      100.0
 set column_gap_min      30.0
@@ -96,7 +98,9 @@ set row_min_width       14.0
 set south_pin_layer     met2
 set west_pin_layer      met3
 set south_pin_keepout   40.0
-set west_pin_keepout    20.0
+# The west group fits beside the south band at two tracks a pin with only
+# 3 um at each end, since the outer column now reaches the core edge.
+set west_pin_keepout    3.0
 set west_pin_tracks     2
 set pin_length          1.0
 

@@ -24,3 +24,5 @@ are given in the following table, one row a run, in order.
    "010", "whole sign-off, FAIL: mutant check's base run", "+0.390", "0", "+0.068", "0", "0", "1,819,385"
    "011", "whole sign-off, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
    "012", "make signoff from a clean checkout, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
+   "013", "flush outer columns, north margin kept for wires, first global route over five seeds", "-0.163 to +0.161 (first route)", "n/a", "n/a", "0", "n/a", "n/a"
+   "013", "seed 1 routed, layout and timing checks of the sign-off command", "+0.265", "0", "+0.086", "0", "0", "1,811,188"
