@@ -102,6 +102,21 @@ $(HANDOFF_DIR)/montijo_psp.ihp.v: $(HANDOFF_IHP) $(HANDOFF_SOURCES)
 	cp $< $@
 
 # ------------------------------------------------------------------------------
+# Worst paths for the run record
+# ------------------------------------------------------------------------------
+
+.PHONY: paths
+
+paths: $(HANDOFF_RUN)/setup_ss_100C_1v60.txt $(HANDOFF_RUN)/hold_ff_n40C_1v95.txt
+	@head -6 $^
+
+$(HANDOFF_RUN)/setup_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)/montijo_psp.%.spef
+	$(call handoff_session,paths,setup_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=max HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$@)
+
+$(HANDOFF_RUN)/hold_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)/montijo_psp.%.spef
+	$(call handoff_session,paths,hold_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=min HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$@)
+
+# ------------------------------------------------------------------------------
 # Record of sources
 # ------------------------------------------------------------------------------
 
