@@ -33,6 +33,7 @@
     "top": "montijo_psp_tb",
     "files": [
       "model/psp_model_pkg.sv",
+      "tb/psp_memory_schedule_pkg.sv",
       "tb/psp_bench_pkg.sv",
       "tb/psp_bench_if.sv",
       "tb/psp_bench_tests_pkg.sv",

@@ -138,7 +138,8 @@ Offset  Name            Access  Reset        Fields
 0x01C   LINE_COUNT      RW      0x0000_0000  [31:0] lines sent, wraps; any write clears it
 ======  ==============  ======  ===========  ====================================================
 
-STATUS.RUNNING is 1 while the pixel domain is inside a line.
+STATUS.RUNNING is 1 while the pixel domain is inside a line, including the
+filler pixels that complete a line abandoned in pass 31.
 STATUS.PIXEL_RESET is 1 while the pixel domain is in reset, and it reads 1
 out of reset until the pixel reset synchronizer releases. STATUS.SAMPLE_ERROR
 and STATUS.COEF_ERROR show IRQ_STATUS[1] and IRQ_STATUS[2]. STATUS follows
@@ -186,8 +187,9 @@ earlier transfer is in flight                   flight is acknowledged
 coefficient and sample beats in pass 8v+1       taken together, in one cycle; either waits for the
                                                 other
 sample error and coefficient error on one beat  both bits set, the line abandoned once
-an event while its previous event is not yet    the two merge into one
-acknowledged
+an event while its previous event is not yet    it is sent once the previous one is
+acknowledged                                    acknowledged, and later events before then
+                                                merge with it into one
 ==============================================  ===================================================
 
 5. Resets

@@ -637,7 +637,9 @@ The self-checking testbench drives the ports alone and compares every height
 beat with the reference model. Each run is named by its ``+test`` plusarg.
 Every run checks the latency of 44 cycles on every beat while the output is
 not stalled, 256 beats and one ``tlast`` a line, the AXI4-Stream rules on
-every port and the APB rules. The runs are given in the following table.
+every port, the APB rules, every register read and every memory access. All
+runs but ``register_events`` also read the registers in the background. The
+runs are given in the following table.
 
 =====================  =======================================================================
 Run                    Content
@@ -657,7 +659,8 @@ Run                    Content
 ``reset_events``       resets after an odd and an even number of line ends, and a pixel
                        reset just before and just after each kind of event
 ``register_events``    IRQ_STATUS and LINE_COUNT accesses at the edge of an event and one
-                       edge either side
+                       edge either side, and bursts of two and of six sample errors inside
+                       one handshake
 ``config_resets``      a reset in each of the twelve ``pclk`` cycles after a configuration
                        write
 ``config_timing``      the register map, RATIO and WEIGHT written in pass 31 and in pass 0,
@@ -665,16 +668,58 @@ Run                    Content
 =====================  =======================================================================
 
 The memory model of the testbench asserts that no word is read and written
-in one cycle and that no byte is read before it has been written. A line
-that used the data of an earlier line would differ from the model, because
-every line carries new random data.
+in one cycle and that no byte is read before it has been written. It also
+holds every port of the eight memories to the schedule of Sections 2 and 5.
+For each pixel that the sequencer takes, the testbench queues the accesses
+that its pass owes to the memories of its lane: the address, the byte mask
+of each write, and the data that the model gives for each write to the
+sums, phase and coefficient memories. Each macro takes the next entry at
+every access, so an access that is not due fails the run at once, and one
+that was never made fails it at the end. Fillers and discarded beats owe no
+access, and a pixel reset drops what the pixels in flight owe. A line that
+used the data of an earlier line would differ from the model, because every
+line carries new random data.
 
-Three mutants of the sign-off command's draw survive every run, because
-they change only memory accesses that no port can show: a filler pixel's
-phase and coefficient reads, whose data the filler drops, and a rewrite of
-the coefficient word just written, on the empty slot after it. The bench
-also cannot show events that merge in a crossing, and it checks
-STATUS.RUNNING at two points only.
+Every APB read is compared with the register model of the testbench.
+IRQ_STATUS, STATUS and LINE_COUNT follow the pixel domain through the
+crossings, so each change has a window in which either value is accepted.
+An event is timed at the port beat that causes it, and a line runs from its
+first beat to its last beat, or to the beat that abandons it. The windows
+are given in the following table.
+
+==========================  ===============  ==================================================
+Change                      Window           Reason
+==========================  ===============  ==================================================
+event in IRQ_STATUS,        25 to 300 ns     at least the second synchronizer stage, at most
+STATUS and LINE_COUNT       after the beat   its own crossing and one wait for the acknowledge
+                                             of the toggle in flight
+STATUS.RUNNING              150 ns after     four ``pix_clk`` cycles to the sequencer, four
+                            each edge        ``pclk`` cycles of synchronizer and sampling
+STATUS.PIXEL_RESET          150 ns after     the same, from each edge of ``pix_rst_n``
+                            each edge
+==========================  ===============  ==================================================
+
+The RUNNING window is longer where a line start waits for ENABLE to be
+received, for fillers or behind an output stall. A line that ends in
+fillers reads 1 until the last filler has been issued (Interface,
+Section 3.2), but the bench accepts either value there, so a RUNNING that
+fell early during fillers would not be caught. Both STATUS levels may read either value for 150 ns after an APB
+reset, when their synchronizers restart.
+
+The model follows Section 7.3 for events: an event that comes while a
+toggle is unacknowledged is sent after the acknowledge, and the events that
+come while it waits merge with it. Merged events therefore set their bit
+inside the window of the last of them, so a clear after that window leaves
+the bit clear, while a crossing that sent each event alone would set it
+again. ``register_events`` checks this with six sample errors on
+consecutive beats. Framing faults are sent only while the output is not
+stalled, because the sequencer stops behind a stall and would move the
+event out of its window.
+
+Every mutant of the sign-off command's draw is caught (Run 015). The three
+that survived before changed only memory accesses that no port shows: a
+filler pixel's phase and coefficient reads and a second write of a
+coefficient word on an empty slot. The schedule check catches each of them.
 
 11.2 Other checks
 -----------------

@@ -6,12 +6,15 @@ package psp_bench_tests_pkg;
 
     import psp_model_pkg::*;
     import psp_bench_pkg::*;
+    import psp_memory_schedule_pkg::access_t;
 
-    localparam realtime RESET_MIN    = 75ns;
-    localparam realtime EVENT_WINDOW = 300ns;
-    localparam realtime CONFIG_BOUND = 250ns;
-    localparam int      LATENCY      = 44;
-    localparam int      LINE_CYCLES  = 8192;
+    localparam realtime RESET_MIN     = 75ns;
+    localparam realtime EVENT_LEAD    = 25ns;
+    localparam realtime EVENT_WINDOW  = 300ns;
+    localparam realtime STATUS_WINDOW = 150ns;
+    localparam realtime CONFIG_BOUND  = 250ns;
+    localparam int      LATENCY       = 44;
+    localparam int      LINE_CYCLES   = 8192;
 
     typedef enum int {
         SEQ_WAIT_QUIET,
@@ -24,7 +27,6 @@ package psp_bench_tests_pkg;
         logic [11:0] address;
         logic [31:0] data;
         longint      complete_at;
-        bit          check;
     } apb_request_t;
 
     typedef struct {
@@ -74,6 +76,9 @@ package psp_bench_tests_pkg;
             if (finished)
                 return;
             finished = 1'b1;
+            check_accesses_made();
+            $display("NOTE %0d register reads checked, STATUS.RUNNING decided in %0d of %0d STATUS reads",
+                     reads_checked, running_decided, status_reads);
             if (failures == 0) begin
                 $display("BENCH PASS");
                 $finish;
@@ -116,9 +121,13 @@ package psp_bench_tests_pkg;
         // Events
         // ---------------------------------------------------------------------
 
-        // Events are timed at the port beat that caused them. Each register that
-        // counts them follows a few cycles later, so within EVENT_WINDOW of an
-        // event, a clear or a reset either outcome is accepted.
+        // Events are timed at the port beat that caused them. A register that
+        // counts one changes between EVENT_LEAD (the second synchronizer
+        // stage) and EVENT_WINDOW later, and either outcome is accepted for a
+        // clear or a reset in between. The window holds one wait for the
+        // acknowledge of the toggle in flight, so an event that merges still
+        // sets its bit inside it, and a crossing that sent each event of a
+        // burst alone would set one after it.
         event_record_t events [$];
         realtime       bit_cleared_at [3] = '{-1.0us, -1.0us, -1.0us};
         realtime       count_cleared_at = -1.0us;
@@ -126,9 +135,13 @@ package psp_bench_tests_pkg;
         realtime       apb_reset_to [$];
         int            line_done_total = 0;
 
+        // The sequencer stops behind an output stall, which would move an error
+        // out of its window
         function void record_event(input int kind, input bit certain);
             event_record_t record;
 
+            if (kind != EVENT_LINE_DONE && vif.pix_edge - last_stall_edge < 64)
+                fail("bench: a framing fault within 64 cycles of an output stall");
             record.kind    = kind;
             record.at      = $realtime;
             record.certain = certain;
@@ -143,15 +156,17 @@ package psp_bench_tests_pkg;
             return 1'b0;
         endfunction
 
+        // A write at the edge that counts an event leaves it counted
         function bit event_counts_surely(input event_record_t record, input realtime cleared_at,
                                          input realtime read_at);
-            return record.certain && record.at > cleared_at + EVENT_WINDOW && record.at < read_at - EVENT_WINDOW
+            return record.certain && record.at + EVENT_LEAD >= cleared_at && record.at + EVENT_WINDOW < read_at
                    && !during_apb_reset(record.at, EVENT_WINDOW);
         endfunction
 
         function bit event_may_count(input event_record_t record, input realtime cleared_at,
                                      input realtime read_at);
-            return record.at > cleared_at - EVENT_WINDOW && record.at <= read_at && !during_apb_reset(record.at, 0.0);
+            return record.at + EVENT_WINDOW > cleared_at && record.at + EVENT_LEAD < read_at
+                   && !during_apb_reset(record.at, 0.0);
         endfunction
 
         function void irq_bit_range(input int kind, input realtime read_at, output bit must, output bit may);
@@ -173,6 +188,184 @@ package psp_bench_tests_pkg;
                     least += event_counts_surely(events[i], count_cleared_at, read_at);
                     most  += event_may_count(events[i], count_cleared_at, read_at);
                 end
+            end
+        endfunction
+
+        // ---------------------------------------------------------------------
+        // STATUS levels
+        // ---------------------------------------------------------------------
+
+        // A line runs from the transfer of its first beat to that of its last
+        // beat, or of the beat that abandons it, and either value is accepted
+        // until the edge has shown in STATUS. That takes STATUS_WINDOW, more
+        // where the beat waits in the input slice for ENABLE, for fillers or
+        // behind an output stall. Fillers may count as running or not.
+        typedef struct {
+            realtime started;
+            longint  stalls_at_start;
+            int      waited_fillers;
+            bit      start_known;
+            realtime rise_from;
+            realtime rise_by;
+            realtime ended;
+            longint  stalls_at_end;
+            int      fillers;
+        } line_run_t;
+
+        typedef struct {
+            realtime asserted;
+            realtime released;
+        } pixel_reset_t;
+
+        line_run_t    line_runs [$];
+        pixel_reset_t pixel_resets [$];
+        int           fillers_due = 0;
+        longint       stall_edges = 0;
+
+        // The pixel copy of ENABLE at a time is one of the versions written in
+        // the CONFIG_BOUND before it, or the newest version written earlier
+        function bit enable_copy(input realtime at, input bit surely);
+            int first;
+            bit all_enabled;
+            bit any_enabled;
+
+            first = 0;
+            foreach (versions[i])
+                if (versions[i].written_at <= at - CONFIG_BOUND)
+                    first = i;
+            all_enabled = 1'b1;
+            any_enabled = 1'b0;
+            for (int i = first; i < versions.size() && versions[i].written_at <= at; i++) begin
+                all_enabled &= versions[i].enable;
+                any_enabled |= versions[i].enable;
+            end
+            return surely ? all_enabled : any_enabled;
+        endfunction
+
+        // The first time from a given one at which the copy is, or may be, 1.
+        // The copy changes only when a version is written or leaves the bound.
+        function realtime enable_from(input realtime from, input bit surely);
+            realtime first;
+            realtime candidate;
+
+            if (enable_copy(from, surely))
+                return from;
+            first = -1.0;
+            foreach (versions[i]) begin
+                for (int leaving = 0; leaving < 2; leaving++) begin
+                    candidate = versions[i].written_at + (leaving ? CONFIG_BOUND : 0.0);
+                    if (candidate > from && (first < 0 || candidate < first) && enable_copy(candidate, surely))
+                        first = candidate;
+                end
+            end
+            return first;
+        endfunction
+
+        function realtime stall_time(input longint since);
+            return (stall_edges - since) * pix_period_ns * 1ns;
+        endfunction
+
+        function void line_run_started();
+            line_run_t run;
+
+            run.started         = $realtime;
+            run.stalls_at_start = stall_edges;
+            run.waited_fillers  = fillers_due;
+            run.start_known     = 1'b0;
+            run.ended           = -1.0;
+            run.fillers         = 0;
+            line_runs.push_back(run);
+            fillers_due = 0;
+        endfunction
+
+        function void line_run_ended(input int fillers);
+            if (line_runs.size() == 0 || line_runs[line_runs.size() - 1].ended >= 0)
+                return;
+            line_runs[line_runs.size() - 1].ended         = $realtime;
+            line_runs[line_runs.size() - 1].stalls_at_end = stall_edges;
+            line_runs[line_runs.size() - 1].fillers       = fillers;
+        endfunction
+
+        // The rise is fixed once the read time has passed it, because later
+        // writes cannot change an earlier copy of ENABLE
+        function void line_run_rise(input int index, input realtime read_at, output realtime from,
+                                    output realtime by);
+            realtime enabled;
+
+            if (line_runs[index].start_known) begin
+                from = line_runs[index].rise_from;
+                by   = line_runs[index].rise_by;
+                return;
+            end
+            from    = enable_from(line_runs[index].started, 1'b0);
+            enabled = enable_from(line_runs[index].started, 1'b1);
+            by      = -1.0;
+            if (enabled >= 0)
+                by = enabled + STATUS_WINDOW + line_runs[index].waited_fillers * pix_period_ns * 1ns
+                     + stall_time(line_runs[index].stalls_at_start);
+            if (by >= 0 && by < read_at) begin
+                line_runs[index].start_known = 1'b1;
+                line_runs[index].rise_from   = from;
+                line_runs[index].rise_by     = by;
+            end
+        endfunction
+
+        function void running_range(input realtime read_at, output bit must, output bit may);
+            realtime rise_from;
+            realtime rise_by;
+            realtime fall_by;
+            bit      open_line;
+
+            must = 1'b0;
+            may  = 1'b0;
+            for (int i = line_runs.size() - 1; i >= 0; i--) begin
+                if (line_runs[i].started > read_at)
+                    continue;
+
+                // Older lines ended long before
+                if (line_runs[i].ended >= 0 && line_runs[i].ended + 100us < read_at)
+                    break;
+                line_run_rise(i, read_at, rise_from, rise_by);
+                open_line = line_runs[i].ended < 0;
+                fall_by   = 0.0;
+                if (!open_line) begin
+                    fall_by = line_runs[i].ended + STATUS_WINDOW + line_runs[i].fillers * pix_period_ns * 1ns
+                              + stall_time(line_runs[i].stalls_at_end);
+                    if (rise_by < 0)
+                        fall_by = read_at;
+                    else if (rise_by > fall_by)
+                        fall_by = rise_by;
+                end
+                if (rise_from >= 0 && rise_from <= read_at && (open_line || fall_by >= read_at))
+                    may = 1'b1;
+                if (rise_by >= 0 && rise_by <= read_at && (open_line || line_runs[i].ended >= read_at))
+                    must = 1'b1;
+            end
+
+            // The synchronizer starts from its reset value after an APB reset
+            if (during_apb_reset(read_at, STATUS_WINDOW)) begin
+                must = 1'b0;
+                may  = 1'b1;
+            end
+        endfunction
+
+        // PIXEL_RESET holds until the pixel reset synchronizer releases, two
+        // pix_clk cycles after the pin
+        function void pixel_reset_range(input realtime read_at, output bit must, output bit may);
+            realtime released;
+
+            must = 1'b0;
+            may  = 1'b0;
+            foreach (pixel_resets[i]) begin
+                released = (pixel_resets[i].released < 0) ? read_at + 1us : pixel_resets[i].released;
+                if (pixel_resets[i].asserted + STATUS_WINDOW <= read_at && released >= read_at)
+                    must = 1'b1;
+                if (pixel_resets[i].asserted <= read_at && released + STATUS_WINDOW >= read_at)
+                    may = 1'b1;
+            end
+            if (during_apb_reset(read_at, STATUS_WINDOW)) begin
+                must = 1'b0;
+                may  = 1'b1;
             end
         endfunction
 
@@ -356,13 +549,19 @@ package psp_bench_tests_pkg;
         psp_line    expected_lines [$];
 
         function void abandon_line();
+            int fillers;
+
+            fillers = 0;
             if (seq_line.next_position >= 31 * BEATS) begin
                 if (!seq_line.in_pass31) begin
                     seq_line.in_pass31 = 1'b1;
                     expected_lines.push_back(seq_line);
                 end
                 seq_line.real_beats = seq_line.next_position - 31 * BEATS;
+                fillers             = BEATS - seq_line.real_beats;
             end
+            line_run_ended(fillers);
+            fillers_due = fillers;
             seq_line.abandoned = 1'b1;
             seq_line.complete  = 1'b1;
             seq_line           = null;
@@ -370,7 +569,105 @@ package psp_bench_tests_pkg;
             seq_aligned        = 1'b0;
         endfunction
 
-        function void accept_beat(input sample_beat_t beat);
+        // =====================================================================
+        // Memory access schedule
+        // =====================================================================
+
+        // Each pixel that the sequencer takes owes the accesses of its pass
+        // to the memories of its lane, in the order in which it was taken.
+        // Fillers and discarded beats owe none.
+        localparam int SUMS_MEMORY     = 0;
+        localparam int PHASE_MEMORY    = 1;
+        localparam int COEF_MEMORY     = 2;
+        localparam int WEIGHTED_MEMORY = 3;
+
+        function void owe(input int lane, input int unit, input int port, input bit write, input int beat,
+                          input logic [3:0] mask, input logic [31:0] data, input bit check_data, input int line,
+                          input int pass);
+            access_t access;
+
+            access.write      = write;
+            access.address    = 8'(beat);
+            access.mask       = mask;
+            access.data       = data;
+            access.check_data = check_data;
+            access.line       = line;
+            access.pass       = pass;
+            access.beat       = beat;
+            psp_memory_schedule_pkg::expect_access(4 * lane + unit, port, access);
+        endfunction
+
+        task owe_accesses(input psp_line line, input int pass, input int beat);
+            int                 pixel;
+            int                 view;
+            int                 step;
+            logic [31:0]        word;
+            logic [31:0]        next_word;
+            logic signed [15:0] c;
+            logic signed [15:0] s;
+            logic [15:0]        phase;
+            logic [16:0]        modulation;
+
+            view = pass / 8;
+            step = pass % 4;
+            for (int lane = 0; lane < 2; lane++) begin
+                pixel = 2 * beat + lane;
+
+                // Sine and cosine sums: writes in steps 0 to 2, reads in steps 2 and 3
+                word = (step == 2) ? {line.samples[pixel][pass - 1], line.samples[pixel][pass - 2]} : 32'h0;
+                psp_accumulate(2'(step), word, line.samples[pixel][pass], next_word, c, s);
+                if (step != 3)
+                    owe(lane, SUMS_MEMORY, 0, 1'b1, beat, (step == 1) ? 4'b1100 : 4'b0011, next_word, 1'b1,
+                        line.id, pass);
+                if (step >= 2)
+                    owe(lane, SUMS_MEMORY, 1, 1'b0, beat, 4'b0000, 32'h0, 1'b0, line.id, pass);
+
+                // Phase and modulation of period 0: written in 8v+3, read in 8v+7
+                if (pass % 8 == 3) begin
+                    word = 32'h0;
+                    for (int p = pass - 3; p <= pass; p++)
+                        psp_accumulate(2'(p % 4), word, line.samples[pixel][p], word, c, s);
+                    psp_atan(c, s, iterations, phase, modulation);
+                    owe(lane, PHASE_MEMORY, 0, 1'b1, beat, 4'b1111, {psp_store_modulation(modulation), phase}, 1'b1,
+                        line.id, pass);
+                end
+                if (pass % 8 == 7)
+                    owe(lane, PHASE_MEMORY, 0, 1'b0, beat, 4'b0000, 32'h0, 1'b0, line.id, pass);
+
+                // Coefficients: written once in 8v+1, read in 8v+7
+                if (pass % 8 == 1)
+                    owe(lane, COEF_MEMORY, 0, 1'b1, beat, 4'b1111, line.coefs[pixel][view], 1'b1, line.id, pass);
+                if (pass % 8 == 7)
+                    owe(lane, COEF_MEMORY, 0, 1'b0, beat, 4'b0000, 32'h0, 1'b0, line.id, pass);
+
+                // Weighted sums: written in views 0 to 2, read in views 1 to 3
+                if (pass % 8 == 7 && view < 3)
+                    owe(lane, WEIGHTED_MEMORY, 0, 1'b1, beat, 4'b1111, 32'h0, 1'b0, line.id, pass);
+                if (pass % 8 == 7 && view > 0)
+                    owe(lane, WEIGHTED_MEMORY, 1, 1'b0, beat, 4'b0000, 32'h0, 1'b0, line.id, pass);
+            end
+        endtask
+
+        // Every access owed must have been made by the end of the run
+        function void check_accesses_made();
+            access_t first;
+            int      count;
+
+            for (int memory = 0; memory < psp_memory_schedule_pkg::MEMORIES; memory++) begin
+                for (int port = 0; port < psp_memory_schedule_pkg::PORTS; port++) begin
+                    count = psp_memory_schedule_pkg::owed(memory, port, first);
+                    if (count != 0)
+                        fail($sformatf("%s, port %0d: %0d accesses never made, the first the %s",
+                                       psp_memory_schedule_pkg::memory_name(memory), port, count,
+                                       psp_memory_schedule_pkg::describe(first)));
+                end
+            end
+            if (psp_memory_schedule_pkg::mismatches != 0)
+                fail($sformatf("%0d memory accesses off the schedule", psp_memory_schedule_pkg::mismatches));
+            $display("NOTE %0d memory accesses followed the schedule", psp_memory_schedule_pkg::checked);
+        endfunction
+
+        task accept_beat(input sample_beat_t beat);
             int pass;
             int position;
 
@@ -381,6 +678,7 @@ package psp_bench_tests_pkg;
                                beat.line, beat.pass, beat.beat));
             if (position == BEATS)
                 seq_aligned = 1'b1;
+            owe_accesses(seq_line, pass, position % BEATS);
             if (pass == 31) begin
                 if (!seq_line.in_pass31) begin
                     seq_line.in_pass31 = 1'b1;
@@ -391,13 +689,14 @@ package psp_bench_tests_pkg;
             end
             seq_line.next_position++;
             if (seq_line.next_position == PSP_PASSES * BEATS) begin
+                line_run_ended(0);
                 seq_line.complete = 1'b1;
                 seq_line          = null;
                 seq_state         = SEQ_WAIT_AFTER_LINE;
             end
-        endfunction
+        endtask
 
-        function void start_line(input sample_beat_t beat);
+        task start_line(input sample_beat_t beat);
             psp_line line;
 
             if (!lines_by_id.exists(beat.line) || beat.pass != 0 || beat.beat != 0) begin
@@ -409,10 +708,11 @@ package psp_bench_tests_pkg;
             line.next_position = 0;
             seq_line           = line;
             seq_state          = SEQ_IN_LINE;
+            line_run_started();
             accept_beat(beat);
-        endfunction
+        endtask
 
-        function void sample_transferred(input sample_beat_t beat);
+        task sample_transferred(input sample_beat_t beat);
             int position;
             bit sample_fault;
             bit coef_fault;
@@ -448,7 +748,7 @@ package psp_bench_tests_pkg;
                 record_event(EVENT_SAMPLE_ERROR, 1'b1);
                 seq_state = SEQ_WAIT_QUIET;
             end
-        endfunction
+        endtask
 
         // =====================================================================
         // Configuration of a line
@@ -653,8 +953,10 @@ package psp_bench_tests_pkg;
                 previous_height_payload = {vif.m_height_tdata, vif.m_height_tlast, vif.m_height_tuser};
                 pix_reset_seen          = 1'b0;
 
-                if (vif.m_height_tvalid === 1'b1 && vif.m_height_tready !== 1'b1)
+                if (vif.m_height_tvalid === 1'b1 && vif.m_height_tready !== 1'b1) begin
                     last_stall_edge = vif.pix_edge;
+                    stall_edges++;
+                end
                 if (vif.m_height_tvalid === 1'b1 && out_offered_edge < 0)
                     out_offered_edge = vif.pix_edge;
 
@@ -687,12 +989,14 @@ package psp_bench_tests_pkg;
         int           apb_waits     = 0;
         bit           apb_in_reset  = 1'b0;
         longint       apb_release_edge = -1000;
-        int           status_running_expect = -1;
-        int           status_reset_expect   = -1;
 
         function bit mapped(input logic [11:0] address);
             return address[1:0] == 2'b00 && address <= REG_LINE_COUNT;
         endfunction
+
+        int reads_checked   = 0;
+        int status_reads    = 0;
+        int running_decided = 0;
 
         // Read data is sampled one edge before the transfer completes
         function void check_read(input logic [11:0] address, input logic [31:0] data, input realtime at);
@@ -732,9 +1036,13 @@ package psp_bench_tests_pkg;
                     if (address == REG_STATUS) begin
                         if (data[31:4] !== 28'b0)
                             fail($sformatf("STATUS reads %h", data));
-                        if (status_running_expect >= 0 && data[0] !== status_running_expect[0])
+                        running_range(at, must, may);
+                        status_reads++;
+                        running_decided += must || !may;
+                        if ((must && data[0] !== 1'b1) || (!may && data[0] !== 1'b0))
                             fail($sformatf("STATUS.RUNNING reads %b", data[0]));
-                        if (status_reset_expect >= 0 && data[1] !== status_reset_expect[0])
+                        pixel_reset_range(at, must, may);
+                        if ((must && data[1] !== 1'b1) || (!may && data[1] !== 1'b0))
                             fail($sformatf("STATUS.PIXEL_RESET reads %b", data[1]));
                     end
                     return;
@@ -856,8 +1164,10 @@ package psp_bench_tests_pkg;
                             fail($sformatf("pslverr %b at address %h", vif.pslverr, apb_current.address));
                         if (apb_waits != 0 && (test_mode_on || vif.pclk_edge - apb_release_edge > 8))
                             fail($sformatf("APB transfer at %h took %0d wait states", apb_current.address, apb_waits));
-                        if (apb_current.check && !apb_current.write)
+                        if (!apb_current.write) begin
+                            reads_checked++;
                             check_read(apb_current.address, vif.prdata, $realtime - pclk_period_ns * 1ns);
+                        end
                         if (apb_current.write && mapped(apb_current.address))
                             apply_write(apb_current.address, apb_current.data, $realtime);
                         result.data       = vif.prdata;
@@ -889,7 +1199,7 @@ package psp_bench_tests_pkg;
         // Returns the result of one transfer. complete_at names the pclk edge
         // at which it must complete, or is -1.
         task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          input longint complete_at, input bit check, output apb_result_t result);
+                          input longint complete_at, output apb_result_t result);
             apb_request_t request;
             int           ticket;
 
@@ -897,7 +1207,6 @@ package psp_bench_tests_pkg;
             request.address     = address;
             request.data        = data;
             request.complete_at = complete_at;
-            request.check       = check;
             ticket              = apb_issued;
             apb_issued++;
             apb_requests.push_back(request);
@@ -909,13 +1218,13 @@ package psp_bench_tests_pkg;
         task apb_write(input logic [11:0] address, input logic [31:0] data);
             apb_result_t result;
 
-            apb_transfer(1'b1, address, data, -1, 1'b1, result);
+            apb_transfer(1'b1, address, data, -1, result);
         endtask
 
         task apb_read(input logic [11:0] address, output logic [31:0] data);
             apb_result_t result;
 
-            apb_transfer(1'b0, address, 32'h0, -1, 1'b1, result);
+            apb_transfer(1'b0, address, 32'h0, -1, result);
             data = result.data;
         endtask
 
@@ -945,8 +1254,16 @@ package psp_bench_tests_pkg;
         // =====================================================================
 
         function void pixel_reset_asserted();
+            pixel_reset_t pixel_reset;
+
             pix_in_reset   = 1'b1;
             pix_reset_seen = 1'b1;
+            psp_memory_schedule_pkg::forget_all();
+            pixel_reset.asserted = $realtime;
+            pixel_reset.released = -1.0;
+            pixel_resets.push_back(pixel_reset);
+            line_run_ended(0);
+            fillers_due = 0;
 
             // The running line and every pixel in flight are lost
             seq_line    = null;
@@ -960,6 +1277,12 @@ package psp_bench_tests_pkg;
             foreach (events[i])
                 if (events[i].kind != EVENT_LINE_DONE && events[i].at > $realtime - 8.0 * pix_period_ns * 1ns)
                     events[i].certain = 1'b0;
+        endfunction
+
+        function void pixel_reset_released();
+            pix_in_reset     = 1'b0;
+            pix_release_edge = vif.pix_edge;
+            pixel_resets[pixel_resets.size() - 1].released = $realtime;
         endfunction
 
         function void apb_reset_asserted();
@@ -1015,10 +1338,8 @@ package psp_bench_tests_pkg;
             if (which[1])
                 vif.presetn = 1'b1;
             #(0.25ns);
-            if (which[0]) begin
-                pix_in_reset     = 1'b0;
-                pix_release_edge = vif.pix_edge;
-            end
+            if (which[0])
+                pixel_reset_released();
             if (which[1])
                 apb_reset_released();
         endtask
@@ -1073,13 +1394,13 @@ package psp_bench_tests_pkg;
             pixel_reset_asserted();
             apb_reset_asserted();
             #(RESET_MIN / 2);
-            checks_armed = 1'b1;
+            checks_armed                   = 1'b1;
+            psp_memory_schedule_pkg::armed = 1'b1;
             #(RESET_MIN / 2 - 0.25ns);
             vif.pix_rst_n = 1'b1;
             vif.presetn   = 1'b1;
             #(0.25ns);
-            pix_in_reset     = 1'b0;
-            pix_release_edge = vif.pix_edge;
+            pixel_reset_released();
             apb_reset_released();
         endtask
 
@@ -1314,6 +1635,7 @@ package psp_bench_tests_pkg;
 
             configure(1'b1, random_ratio(), random_weight());
             apb_write(REG_IRQ_ENABLE, 32'h6);
+            apb_background = 1'b1;
 
             fault_case(FAULT_SAMPLE_TLAST_EARLY, 0, 0, 10, 1'b0, 0, 1);
             fault_case(FAULT_SAMPLE_TLAST_MISSING, 13, 0, 255, 1'b1, 0, 1);
@@ -1356,6 +1678,7 @@ package psp_bench_tests_pkg;
             kinds[2] = FAULT_COEF_TUSER_EXTRA;
             kinds[3] = FAULT_COEF_SHORT_BLOCK;
             configure(1'b1, random_ratio(), random_weight());
+            apb_background = 1'b1;
 
             // A line abandoned in pass 0 before its blocks are offered
             fault_case(FAULT_SAMPLE_TLAST_EARLY, 0, 0, 77, 1'b0, 0, 1);
@@ -1412,7 +1735,7 @@ package psp_bench_tests_pkg;
             if (which == 1) begin
                 // A register access that runs across the pixel reset
                 fork
-                    apb_transfer(1'b0, REG_RATIO, 32'h0, -1, 1'b1, result);
+                    apb_transfer(1'b0, REG_RATIO, 32'h0, -1, result);
                 join_none
                 wait_ns($urandom_range(20, 0));
             end
@@ -1434,7 +1757,7 @@ package psp_bench_tests_pkg;
                 begin
                     while (!apb_in_reset)
                         @(vif.pclk_sample);
-                    apb_transfer(1'b1, REG_IRQ_ENABLE, irq_enable, -1, 1'b1, result);
+                    apb_transfer(1'b1, REG_IRQ_ENABLE, irq_enable, -1, result);
                 end
             join_none
             pulse_reset(2, RESET_MIN);
@@ -1504,10 +1827,8 @@ package psp_bench_tests_pkg;
                 pixel_reset_asserted();
             if (!level && which[1])
                 apb_reset_asserted();
-            if (level && which[0]) begin
-                pix_in_reset     = 1'b0;
-                pix_release_edge = vif.pix_edge;
-            end
+            if (level && which[0])
+                pixel_reset_released();
             if (level && which[1])
                 apb_reset_released();
         endtask
@@ -1539,11 +1860,10 @@ package psp_bench_tests_pkg;
                     drive_reset_pins(2, 1'b1);
                 end
             join_none
-            apb_transfer(1'b0, REG_ID, 32'h0, -1, 1'b1, result);
+            apb_transfer(1'b0, REG_ID, 32'h0, -1, result);
             if (result.aborted || result.waits != 0)
                 fail($sformatf("test mode: first APB transfer after presetn took %0d wait states", result.waits));
             expect_register_values();
-            status_reset_expect = 1;
             apb_check(REG_STATUS);
 
             // Pixel reset released: both inputs open once the configuration is in
@@ -1552,20 +1872,17 @@ package psp_bench_tests_pkg;
             if (vif.s_sample_tready !== 1'b1 || vif.s_coef_tready !== 1'b1)
                 fail($sformatf("test mode: s_sample_tready %b, s_coef_tready %b after the pixel reset",
                                vif.s_sample_tready, vif.s_coef_tready));
-            status_reset_expect = 0;
             apb_check(REG_STATUS);
 
             // Each reset takes at once
             drive_reset_pins(1, 1'b0);
             wait_ns(200);
-            status_reset_expect = 1;
             apb_check(REG_STATUS);
             drive_reset_pins(2, 1'b0);
             wait_ns(RESET_MIN);
             drive_test_mode(1'b0);
             wait_ns(RESET_MIN);
             drive_reset_pins(3, 1'b1);
-            status_reset_expect = -1;
             wait_ns(300);
             expect_register_values();
         endtask
@@ -1577,7 +1894,8 @@ package psp_bench_tests_pkg;
             // first line waits at the input from the release, and starts as
             // soon as ENABLE has been received.
             send_line(new_line(10, 10));
-            sample_hold = 1'b0;
+            sample_hold    = 1'b0;
+            apb_background = 1'b1;
             expect_register_values();
             apb_check(REG_STATUS);
             configure(1'b1, random_ratio(), random_weight());
@@ -1630,25 +1948,18 @@ package psp_bench_tests_pkg;
 
             // A long pixel reset shows in STATUS, and RUNNING follows the line
             wait_ns(1000);
-            status_running_expect = 0;
-            status_reset_expect   = 0;
             apb_check(REG_STATUS);
             fork
                 pulse_reset(1, 2000ns);
             join_none
             wait_ns(600);
-            status_reset_expect = 1;
             apb_check(REG_STATUS);
             wait_ns(2000);
-            status_reset_expect = 0;
             apb_check(REG_STATUS);
             send_line(new_line(10, 10));
             sample_hold = 1'b0;
             wait_position(next_line_id - 1, 10, 0);
-            status_running_expect = 1;
             apb_check(REG_STATUS);
-            status_running_expect = -1;
-            status_reset_expect   = -1;
             wait_idle();
             wait_ns(500);
             expect_register_values();
@@ -1720,6 +2031,7 @@ package psp_bench_tests_pkg;
 
             configure(1'b1, random_ratio(), random_weight());
             apb_write(REG_IRQ_ENABLE, 32'h7);
+            apb_background = 1'b1;
             wait_ns(400);
 
             // Each reset alone after an odd and an even number of line ends
@@ -1796,7 +2108,7 @@ package psp_bench_tests_pkg;
                                input int k);
             apb_result_t result;
 
-            apb_transfer(1'b1, address, data, -1, 1'b1, result);
+            apb_transfer(1'b1, address, data, -1, result);
             while (vif.pclk_edge < result.edge_index + k)
                 @(posedge vif.pclk);
             pulse_reset(which, RESET_MIN);
@@ -1807,6 +2119,7 @@ package psp_bench_tests_pkg;
             int      lines_before;
 
             configure(1'b1, random_ratio(), random_weight());
+            apb_background = 1'b1;
             wait_ns(400);
 
             // Pixel reset: the next line runs on the newest register values
@@ -1896,7 +2209,7 @@ package psp_bench_tests_pkg;
             tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
             predicted = pclk_edge_after(tlast_at);
             for (int i = 0; i < 16; i++) begin
-                apb_transfer(1'b0, address, 32'h0, predicted - 12 + shift + 2 * i, 1'b0, result);
+                apb_transfer(1'b0, address, 32'h0, predicted - 12 + shift + 2 * i, result);
                 sampled.push_back(result.edge_index - 1);
                 values.push_back(result.data);
             end
@@ -1922,7 +2235,7 @@ package psp_bench_tests_pkg;
             wait_position(line.id, 31, 255);
             tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
             predicted = pclk_edge_after(tlast_at);
-            apb_transfer(write, address, data, predicted + offset, 1'b0, result);
+            apb_transfer(write, address, data, predicted + offset, result);
             while (!(line_done_total > 0 && last_line_done_at > tlast_at - 1ns))
                 @(posedge vif.pix_clk);
             if (pclk_edge_after(last_line_done_at) != predicted)
@@ -1933,7 +2246,7 @@ package psp_bench_tests_pkg;
                          input string what);
             apb_result_t result;
 
-            apb_transfer(1'b0, address, 32'h0, -1, 1'b0, result);
+            apb_transfer(1'b0, address, 32'h0, -1, result);
             if ((result.data & mask) !== expected)
                 fail($sformatf("%s: register %h reads %h", what, address, result.data));
         endtask
@@ -2051,7 +2364,7 @@ package psp_bench_tests_pkg;
                 clear_irq_status();
                 error_burst(1'b1, start_edge);
                 for (int i = 0; i < 8; i++) begin
-                    apb_transfer(1'b0, REG_IRQ_STATUS, 32'h0, start_edge + shift + 2 * i + 2, 1'b0, result);
+                    apb_transfer(1'b0, REG_IRQ_STATUS, 32'h0, start_edge + shift + 2 * i + 2, result);
                     if (result.data[EVENT_SAMPLE_ERROR] === 1'b1 && shift + 2 * i + 1 < first_seen)
                         first_seen = shift + 2 * i + 1;
                 end
@@ -2066,7 +2379,7 @@ package psp_bench_tests_pkg;
             wait_ns(300);
             clear_irq_status();
             error_burst(1'b1, start_edge);
-            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, 1'b0, result);
+            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, result);
             wait_ns(400);
             expect_read(REG_IRQ_STATUS, 32'h2, 32'h2, "second sample error before the first was acknowledged");
 
@@ -2074,9 +2387,28 @@ package psp_bench_tests_pkg;
             wait_ns(300);
             clear_irq_status();
             error_burst(1'b0, start_edge);
-            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, 1'b0, result);
+            apb_transfer(1'b1, REG_IRQ_STATUS, 32'h2, start_edge + first_seen, result);
             wait_ns(400);
             expect_read(REG_IRQ_STATUS, 32'h2, 32'h0, "one sample error cleared once seen");
+
+            // Six errors on consecutive beats. The five behind the first merge
+            // into one, so a clear after the window of the last leaves the bit
+            // clear. A crossing that sent each alone would still be setting it.
+            wait_ns(300);
+            clear_irq_status();
+            while (sample_queue.size() != 0 || sample_presenting)
+                @(posedge vif.pix_clk);
+            wait_pix(10);
+            sample_hold = 1'b1;
+            for (int i = 0; i < 5; i++)
+                send_line(fragment(1));
+            send_line(fragment(8));
+            sample_hold = 1'b0;
+            wait_position(next_line_id - 1, 0, 0);
+            wait_ns(EVENT_WINDOW / 1ns);
+            apb_write(REG_IRQ_STATUS, 32'h2);
+            wait_ns(600);
+            expect_read(REG_IRQ_STATUS, 32'h2, 32'h0, "six sample errors cleared after the last window");
 
             // A pixel reset ends the running fragment and raises nothing
             pulse_reset(1, RESET_MIN);

@@ -40,6 +40,10 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     reg         dout0_driven;
     reg         dout1_driven;
 
+    int         memory;
+    string      port0_fault;
+    string      port1_fault;
+
     initial begin
         for (int i = 0; i < 256; i++) begin
             written[i] = 4'b0000;
@@ -50,6 +54,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         csb1_reg      = 1'b1;
         dout0_driven  = 1'b0;
         dout1_driven  = 1'b0;
+        memory        = psp_memory_schedule_pkg::memory_index($sformatf("%m"));
     end
 
     // -------------------------------------------------------------------------
@@ -71,6 +76,13 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
         if (csb0 === 1'b0 && web0 === 1'b1 && written[addr0] !== 4'b1111)
             $error("%m: port 0 reads word %0d, written bytes %b", addr0, written[addr0]);
+
+        // Access schedule
+        if (csb0 === 1'b0) begin
+            port0_fault = psp_memory_schedule_pkg::take(memory, 0, web0 === 1'b0, addr0, wmask0, din0);
+            if (port0_fault != "")
+                $error("%m: %s", port0_fault);
+        end
 
         if (dout0_driven) begin
             dout0_driven = 1'b0;
@@ -114,6 +126,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
             // The port-0 pins still hold their values from before this edge
             if (clk0 === 1'b1 && csb0 === 1'b0 && web0 === 1'b0 && addr0 === addr1)
                 $error("%m: read and write meet on word %0d", addr1);
+
+            // Access schedule
+            port1_fault = psp_memory_schedule_pkg::take(memory, 1, 1'b0, addr1, 4'b0000, 32'h0);
+            if (port1_fault != "")
+                $error("%m: %s", port1_fault);
         end
 
         if (dout1_driven) begin

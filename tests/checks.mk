@@ -63,9 +63,13 @@ scan-shift: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan_shift/scan_shift_tb.sv \
 
 RESET_X_DIR = $(CHECKS_DIR)/reset_x
 
-reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+# The memory model checks each access against the testbench's schedule
+# package, which stays empty and unarmed here.
+RESET_X_MEMORY = tb/psp_memory_schedule_pkg.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+
+reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv $(RESET_X_MEMORY)
 	@mkdir -p $(RESET_X_DIR)
-	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) $(RESET_X_RTL) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+	@$(SIM) $(SIM_FLAGS) $(SKY130_MODELS) $(RESET_X_RTL) $(RESET_X_MEMORY) \
 	    tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/run.log 2>&1; \
 	    $(call check_verdict,$(RESET_X_DIR)/run.log,RESET)
 
