@@ -104,3 +104,44 @@ reason = "acknowledges of the event toggles, from pclk back to pix_clk"
 scheme = "synchroniser"
 from   = ["u_seq.state_q[1]", "u_sync_pix_reset.second_q"]
 reason = "the running and pixel reset status levels, read in STATUS"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# Built inputs are held with -o. Sources checked out after the build would
+# otherwise have make lay out, synthesize and prove the design again.
+
+[[fault]]
+name    = "swapped_height_pins"
+patch   = "tests/cases/swapped_height_pins.patch"
+command = "make -o build/flow/7_detail_place.odb check-floorplan"
+says    = "FAIL  south pins"
+needs   = ["build/flow/7_detail_place.def"]
+
+[[fault]]
+name    = "memory_clock_on_root"
+build   = "make -f tests/cases/memory_clock_on_root.mk memory-clock-on-root"
+command = "make -o build/flow/final.odb -o build/flow/final.def check-clocks"
+says    = "0.50   FAIL"
+needs   = ["build/flow/final.odb", "build/flow/final.def"]
+
+[[fault]]
+name    = "swapped_scan_links"
+build   = "tclsh tests/cases/swapped_scan_links.tcl build/flow/final.v"
+command = "make -o build/flow/final.odb -o build/flow/final.v scan-shift CHECK_NETLIST=build/flow/final.v"
+says    = "bits wrong at scan_out"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "sequencer_state_unreset"
+patch   = "tests/cases/sequencer_state_unreset.patch"
+command = "make reset-x"
+says    = "s_sample_tready is unknown"
+
+[[fault]]
+name    = "tied_height_bit"
+build   = "tclsh tests/cases/tied_height_bit.tcl build/ihp/montijo_psp.v"
+command = "make -o build/flow/final.odb -o build/ihp/montijo_psp.v -o build/ihp/equiv/pass ihp-compare CHECK_NETLIST=build/flow/final.v"
+says    = "cycles differ on the height stream"
+needs   = ["build/flow/final.v", "build/ihp/montijo_psp.v", "build/ihp/equiv/in/montijo_psp.v"]
