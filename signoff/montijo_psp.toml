@@ -106,6 +106,16 @@ from   = ["u_seq.state_q[1]", "u_sync_pix_reset.second_q"]
 reason = "the running and pixel reset status levels, read in STATUS"
 
 # ------------------------------------------------------------------------------
+# Supply
+# ------------------------------------------------------------------------------
+
+# The SoC grid's drop up to the met5 straps adds to the block's, so the block
+# takes 0.1% of the 3% on each rail and leaves the rest to the chip.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.1
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 
