@@ -586,7 +586,17 @@ of the strap pitch.
 8.6 Clock tree
 --------------
 
-The ``pix_clk`` tree starts at the center of the south band. SRAM clock pins
+The ``pix_clk`` tree is built from the floorplan. Its root stands at the
+pin in the middle of the south edge and drives five arms with double
+spacing, one at the foot of each channel and one on each side of the band.
+The sinks above the band belong to the nearest channel, cut into six taps
+along its length, and the band is cut into three taps under each column.
+Each clock gate is placed at the mean place of its registers and hangs on
+its tap, and the nine gates whose registers span a whole lane (the tag
+gates among them) hang on the root net. Arms, taps and gates are balanced
+at the slow corner with delay cells, and each memory clock pin is aimed
+0.25 ns ahead of its capture registers. The tag gates, with 299 and 460
+registers over a whole lane, set the insertion delay (Run 014). SRAM clock pins
 may arrive up to 0.5 ns before the capture registers, which helps the
 half-period reads. More would run into the macro model's output hold of 1 ns
 after the rising edge, which its Liberty does not time, so the project's

@@ -28,6 +28,51 @@ proc clock_sinks {clock} {
     return $sinks
 }
 
+# Buffers and delay cells, clock gates, and the least and most cells from
+# the port to a register or memory, walked through the clock network. Antenna
+# diodes on its nets are left out.
+proc clock_network {clock} {
+    set block  [ord::get_db_block]
+    set port   [get_full_name [get_property [get_clocks $clock] sources]]
+    set cells  0
+    set gates  0
+    set depths {}
+    set stack  [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] net depth
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend depths $depth
+                continue
+            }
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell eq ""} {
+                continue
+            } elseif {[get_property $cell is_clock_gate]} {
+                incr gates
+            } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                incr cells
+            } else {
+                if {[get_property $cell is_sequential]} {
+                    lappend depths $depth
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend stack [list [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return [list $cells $gates [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+}
+
 # Per clock and corner: register count, arrivals and skew at the registers.
 # Per memory clock pin: its lead on the mean of its capture registers.
 proc report_clock_tree_summary {title {file ""}} {
@@ -48,6 +93,12 @@ proc report_clock_tree_summary {title {file ""}} {
             lappend lines [format "%-8s %-14s %6d %8.3f %8.3f %8.3f %8.3f" \
                 $clock $corner [llength $times] $low [mean $times] $high [expr {$high - $low}]]
         }
+    }
+
+    lappend lines "" [format "%-8s %8s %8s %8s" clock buffers gates stages]
+    foreach clock {pix_clk pclk} {
+        lassign [clock_network $clock] cells gates least most
+        lappend lines [format "%-8s %8d %8d %5d-%-2d" $clock $cells $gates $least $most]
     }
 
     lappend lines "" [format "%-32s %-14s %8s %8s %8s" "memory clock pin" corner pin captures lead]

@@ -26,6 +26,7 @@ are given in the following table, one row a run, in order.
    "012", "make signoff from a clean checkout, PASS", "+0.295", "0", "+0.104", "0", "0", "1,813,951"
    "013", "flush outer columns, north margin kept for wires, first global route over five seeds", "-0.163 to +0.161 (first route)", "n/a", "n/a", "0", "n/a", "n/a"
    "013", "seed 1 routed, layout and timing checks of the sign-off command", "+0.265", "0", "+0.086", "0", "0", "1,811,188"
+   "014", "designed pixel clock tree, routed, slack, clocks and electrical of the sign-off command", "+0.338", "0", "+0.097", "0", "0", "n/a"
    "015", "bench: memory access schedule, merged events and STATUS at every read; 30 of 30 mutants", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "016", "IHP reference against the routed netlist on the bench's workload run, 0 of 1,024 beats differ", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "017", "planted faults, each own check caught its fault (5 of 5)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
