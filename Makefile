@@ -14,8 +14,9 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/montijo_psp.toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci lock function early signoff clean
+.PHONY: all test ci lock function early signoff release clean
 
 all: place
 
@@ -50,7 +51,13 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 signoff: gds synth-ihp check-floorplan check-clocks
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	$(MAKE) paths
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+
+# The release bars on the layout that make signoff built, where nothing may
+# stay open
+release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release
 
 clean:
 	rm -rf build/synth build/ihp build/flow build/sim build/signoff
