@@ -32,7 +32,7 @@ The south edge carries the three streams, the pixel clock and its reset in
 the stripe fabric's bit order. The west edge carries APB, ``irq`` and scan
 beside the south band. South pins stand on met2 at a pitch of 11.04 um,
 starting at x = 63.71 um. West pins stand on met3 at a pitch of 1.36 um,
-from y = 25.50 um to y = 162.86 um.
+from y = 9.18 um to y = 146.54 um, all beside the south band.
 
 The pin groups are given in the following table, in rising coordinate (west
 to east on the south edge, south to north on the west edge). Within a group
@@ -93,9 +93,39 @@ clocks must run during it. Either reset may be applied alone, as the
 Interface, Section 5 describes. In ``shift`` the tester drives both clock
 pins, and chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``pclk``.
 
-The ``pix_clk`` tree starts at the pin in the center of the south edge. The
-clock latency and the checks at each pin are carried by the Liberty views
-of Section 6.
+The ``pix_clk`` tree starts at the pin in the middle of the south edge. The
+block's insertion delay, the mean clock arrival at its registers, is given
+in the following table from the release sign-off (Run 018). The stripe
+fabric balances its own clock against these figures, and the port budgets of
+Section 5 count from the same mean arrival. The Liberty views of Section 6
+carry the latency and the checks at each pin.
+
+==============  ===============  ===============  ================
+Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk`` skew
+==============  ===============  ===============  ================
+ss_100C_1v60    2.802            1.086            0.258 ns
+tt_025C_1v80    1.540            0.607
+ff_n40C_1v95    1.014            0.410
+==============  ===============  ===============  ================
+
+The registers at the ports sit within 0.091 ns of the mean at ss, and the
+clock slew at every register is at most 112.9 ps at tt.
+
+3.1 Scan chains
+---------------
+
+The eight chains are given in the following table. In ``shift`` both clocks
+run at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are held high.
+Each chain shifts on the rising edge of its clock, and no chain ends on the
+first stage of a synchronizer.
+
+=========  ===========  ==========  =================================
+Chain      Clock        Flip-flops  Ports
+=========  ===========  ==========  =================================
+0, 1, 3    ``pix_clk``  681         ``scan_in[n]``, ``scan_out[n]``
+2, 4 to 6  ``pix_clk``  682         ``scan_in[n]``, ``scan_out[n]``
+7          ``pclk``     169         ``scan_in[7]``, ``scan_out[7]``
+=========  ===========  ==========  =================================
 
 4. Power
 ========
@@ -139,17 +169,24 @@ table.
 ====================  ===========  ==========================================
 Part                  Power        Basis
 ====================  ===========  ==========================================
-SRAM macros           32 mW        8 x 4 mW, the sign-off figure of each macro
-Logic                 about 30 mW  planning figure, an estimate until the
-                                   sign-off power run on the sustained
-                                   workload
-Block                 about 62 mW  about 34 mA at 1.80 V
+SRAM macros           50.5 mW      the typical view's power at the workload's
+                                   activity, an estimate
+Clock network         7.1 mW       sign-off power run
+Other logic           12.6 mW      sign-off power run
+Block                 70.3 mW      about 39 mA at 1.80 V, an estimate
 ====================  ===========  ==========================================
 
-The static IR drop inside the block must stay within 3% of the supply on
-each rail, counted from the met5 straps. The drop of the chip grid up to the
-straps adds to it, so the chip's own IR budget must leave room for the
-block's.
+The figures come from the sign-off power run at tt on the sustained
+workload's activity (Run 018), with parasitics from the routed layout. The
+activity comes from a simulation without cell delays, so glitch power is
+left out, and the SRAM figure rests on the typical-only view.
+
+The specification allows a static IR drop of 3% of the supply on each rail,
+at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
+block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
+block's sign-off holds it to that share. Its own drop, from the met5 straps
+to the cells, is 0.016% (0.29 mV) on VGND and 0.013% on VPWR (Run 018), an
+estimate on the SRAM view.
 
 5. Timing at the ports
 ======================
@@ -189,29 +226,31 @@ netlist with its SPEF.
 =================
 
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
-file with its source database and checksum in ``MANIFEST.txt``. The views
-are given in the following table.
+file with its source database and checksum in ``MANIFEST.txt``. Views are
+built, never committed. The views of release 1.0 were built by ``make
+signoff`` from a clean checkout of commit ``a5e0678`` (Run 018). They are
+given in the following table.
 
-=================================  ===============================================
-File                               Content
-=================================  ===============================================
-``montijo_psp.gds``                final GDS, checked to have drawn metal under
-                                   every pin shape of the top cell
-``montijo_psp.lef``                abstract, every layer in use blocked over the
-                                   die apart from the pins
-``montijo_psp.v``                  routed netlist
-``montijo_psp.pg.v``               routed netlist with supply connections
-``montijo_psp.ss_100C_1v60.lib``   timing model at each corner, each written
-``montijo_psp.tt_025C_1v80.lib``   with only its own corner loaded and from
-``montijo_psp.ff_n40C_1v95.lib``   constraints without driving cells
-``montijo_psp.ss_100C_1v60.spef``  parasitics extracted with the kit's max, nom
-``montijo_psp.tt_025C_1v80.spef``  and min RC rules for ss, tt and ff
-``montijo_psp.ff_n40C_1v95.spef``
-``montijo_psp.func.sdc``           constraints of each mode as the timer reads
-``montijo_psp.shift.sdc``          them on the routed layout
-``montijo_psp.pins``               pin order (Section 2)
-``montijo_psp.ihp.v``              IHP SG13G2 reference netlist
-=================================  ===============================================
+========================================  ==========================================================  ==============================
+File                                      Content                                                     Use
+========================================  ==========================================================  ==============================
+``montijo_psp.gds``                       final GDS, with drawn metal under every pin shape of the    chip assembly, DRC and LVS
+                                          top cell
+``montijo_psp.lef``                       abstract: signal pins on met2 and met3 at the south and     chip floorplan and routing
+                                          west edges, the met5 straps as supply pins, obstructions
+                                          over the rest
+``montijo_psp.v``                         routed netlist                                              chip netlist, simulation
+``montijo_psp.pg.v``                      routed netlist with supply connections                      chip LVS and power analysis
+``montijo_psp.<corner>.lib``              timing model at ss_100C_1v60, tt_025C_1v80 and              chip timing with the block as
+                                          ff_n40C_1v95, each written with only its own corner loaded  one cell
+                                          and from constraints without driving cells
+``montijo_psp.<corner>.spef``             parasitics extracted with the kit's max, nom and min RC     flat chip timing with the
+                                          rules                                                       netlist
+``montijo_psp.func.sdc``, ``.shift.sdc``  constraints of each mode as the timer reads them on the     block budgets at the chip
+                                          routed layout
+``montijo_psp.pins``                      pin order (Section 2)                                       stripe fabric wiring
+``montijo_psp.ihp.v``                     IHP SG13G2 reference netlist                                reference simulation
+========================================  ==========================================================  ==============================
 
 Every view except the IHP netlist and the pin file comes from the routed
 database. Until that database exists, ``make handoff-views`` writes the
@@ -227,3 +266,24 @@ sustained workload (``make ihp-compare``), and their height streams must be
 equal bit for bit and cycle for cycle. ``make scan-shift`` shifts a pattern
 through all eight chains of the layout netlist and checks each chain's
 length and content.
+
+7. Not checked by the block's sign-off
+======================================
+
+The following items were not checked by the block's sign-off, and the chip
+must cover them.
+
+* The kit's DRC density rules. The block carries no metal fill, so its
+  density is judged at the chip after fill.
+* The inside of the SRAM macros, which DRC and LVS take as the kit's black
+  boxes.
+* SRAM timing, power and IR drop beyond the typical view. The macros have
+  only a typical Liberty view, used at every corner with a 10% derate, so
+  every memory path, the block's power and its IR drop are estimates.
+* Antenna rules at the memory inputs, beyond the gate area of 0.06 um2 that
+  the layout's copy of the macro abstract adds to each input. The kit's
+  abstract gives none, so the true ratios at those pins are not known.
+* Glitch power, since the power run takes its activity from a simulation
+  without cell delays.
+* Timing between the block and the chip in ``shift`` through the Liberty
+  views, which hold ``func`` only (Section 5).

@@ -504,8 +504,9 @@ full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 2,139,073 um2, and the core is 1,850.1 x 1,156.0 um (the plan's estimate of
 400,000 um2 gave 1,966 x 1,229 um). The RTL was frozen at commit
 ``b285cf9``, and the outline with it: a core of 1,850.6 x 1,156.0 um
-(2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2), for
-288,251 um2 of standard cells in the signed-off layout.
+(2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2). The
+layout of release 1.0 holds 290,297 um2 of standard cells in that outline
+(Run 018).
 
 8.3 Macros
 ----------
@@ -744,10 +745,17 @@ scan shift             a pattern shifted through each of the eight chains of the
                        netlist, checked for length and content at ``scan_out``
 four-state reset       the RTL in four states, with no control output unknown after either
                        reset
-IHP comparison         the IHP netlist and the sky130 netlist side by side on the sustained
-                       workload, with identical height streams cycle for cycle
+IHP comparison         the bench's ``workload`` run on the routed sky130 netlist, with the IHP
+                       netlist fed from the same ports, every output but ``scan_out`` equal
+                       in every cycle and all 1,024 height beats compared
 floorplan              utilization, keep-outs, pin sides and order, macro orientation and
                        legality, supply pins, chains and routing layers of the placed design
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
                        lead on the capture registers, at most 0.5 ns at ss and ff
 =====================  =======================================================================
+
+Each of these checks is seen to fail on a bad input of its own, planted by
+the sign-off command in a copy of the project (Run 017). The IHP comparison
+does not cover every output bit: the workload's WEIGHT gives a shift of 11,
+so bit 7 of each confidence is never set, and a tie of that bit in the IHP
+netlist leaves the streams equal.

@@ -30,3 +30,5 @@ are given in the following table, one row a run, in order.
    "015", "bench: memory access schedule, merged events and STATUS at every read; 30 of 30 mutants", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "016", "IHP reference against the routed netlist on the bench's workload run, 0 of 1,024 beats differ", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "017", "planted faults, each own check caught its fault (5 of 5)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "018", "make signoff from a clean checkout with --record, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
+   "019", "release run, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
