@@ -745,9 +745,10 @@ scan shift             a pattern shifted through each of the eight chains of the
                        netlist, checked for length and content at ``scan_out``
 four-state reset       the RTL in four states, with no control output unknown after either
                        reset
-IHP comparison         the bench's ``workload`` run on the routed sky130 netlist, with the IHP
-                       netlist fed from the same ports, every output but ``scan_out`` equal
-                       in every cycle and all 1,024 height beats compared
+IHP comparison         the bench's ``workload`` run on the routed sky130 netlist, once as it
+                       stands and once with WEIGHT at its reset value, with the IHP netlist
+                       fed from the same ports, every output but ``scan_out`` equal in
+                       every cycle and all 1,024 height beats compared in each
 floorplan              utilization, keep-outs, pin sides and order, macro orientation and
                        legality, supply pins, chains and routing layers of the placed design
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
@@ -756,6 +757,6 @@ clocks                 skew and insertion delay at every corner and mode, and th
 
 Each of these checks is seen to fail on a bad input of its own, planted by
 the sign-off command in a copy of the project (Run 017). The IHP comparison
-does not cover every output bit: the workload's WEIGHT gives a shift of 11,
-so bit 7 of each confidence is never set, and a tie of that bit in the IHP
-netlist leaves the streams equal.
+repeats the workload with WEIGHT at its reset value, since a random SHIFT of
+11 keeps every confidence under 128, and it reports the height bits that
+never change in the compared beats. None stays fixed (Run 020).

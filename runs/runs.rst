@@ -32,3 +32,4 @@ are given in the following table, one row a run, in order.
    "017", "planted faults, each own check caught its fault (5 of 5)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "018", "make signoff from a clean checkout with --record, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "019", "release run, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
+   "020", "IHP comparison repeated at the reset WEIGHT, no height bit fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"

@@ -1431,7 +1431,16 @@ package psp_bench_tests_pkg;
         // ---------------------------------------------------------------------
 
         task test_workload();
-            configure(1'b1, random_ratio(), random_weight());
+            logic [15:0] ratio;
+            logic [19:0] weight;
+
+            // +weight sets WEIGHT in place of its random draw. WEIGHT is drawn
+            // ahead of RATIO, the order in which the sign-off simulator took
+            // them before, so the recorded workload stays the same.
+            weight = random_weight();
+            ratio  = random_ratio();
+            void'($value$plusargs("weight=%h", weight));
+            configure(1'b1, ratio, weight);
             wait_ns(300);
             track_line_cycles = 1'b1;
             for (int i = 0; i < 4; i++)

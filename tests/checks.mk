@@ -79,6 +79,10 @@ reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv $(RESET_X_MEMORY)
 
 COMPARE_DIR ?= $(CHECKS_DIR)/ihp_compare
 
+# The workload's random WEIGHT gives a SHIFT of 11, which keeps every
+# confidence under 128, so the run is repeated at the reset value of WEIGHT.
+COMPARE_WEIGHT ?= A0100
+
 # The workload run of design.json, with the seed that the sim target gives it
 # (its place in the list) and the pixel clock period
 WORKLOAD_RUN = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
@@ -107,3 +111,10 @@ ihp-compare: $(IHP_DIR)/equiv/pass $(CHECK_NETLIST) $(IHP_NETLIST) tests/ihp_com
 	    > $(COMPARE_DIR)/run.log 2>&1; \
 	    $(call check_verdict,$(COMPARE_DIR)/run.log,COMPARE); \
 	    [ $$proved -eq 1 ]
+	@echo "ihp-compare: the same run with WEIGHT $(COMPARE_WEIGHT)"
+	@$(SIM) $(SIM_FLAGS) --timescale 1ns/1ps --seed $(word 1,$(WORKLOAD_RUN)) $(SKY130_MODELS) \
+	    tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $(CHECK_NETLIST) $(BENCH_SOURCES) $(IHP_MODELS) \
+	    $(COMPARE_DIR)/montijo_psp_ihp.v tests/ihp_compare/ihp_compare_tb.sv \
+	    --top montijo_psp_tb --top ihp_compare_tb $(wordlist 2,99,$(WORKLOAD_RUN)) +weight=$(COMPARE_WEIGHT) \
+	    > $(COMPARE_DIR)/run_weight.log 2>&1; \
+	    $(call check_verdict,$(COMPARE_DIR)/run_weight.log,COMPARE)

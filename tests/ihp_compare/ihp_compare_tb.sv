@@ -98,6 +98,8 @@ module ihp_compare_tb;
     longint  pixel_mismatches = 0;
     longint  apb_mismatches   = 0;
     realtime first_mismatch   = -1.0;
+    logic [47:0] seen_one     = '0;
+    logic [47:0] seen_zero    = '0;
 
     // The first few of each kind are reported
     function void note_mismatch(input longint count, input string message);
@@ -135,6 +137,8 @@ module ihp_compare_tb;
             end
             if (height_sky130[50] === 1'b1 && montijo_psp_tb.dut.m_height_tready === 1'b1) begin
                 beats++;
+                seen_one  |= height_sky130[47:0];
+                seen_zero |= ~height_sky130[47:0];
                 if (height_sky130[49] === 1'b1)
                     lines_out++;
             end
@@ -188,6 +192,12 @@ module ihp_compare_tb;
         $display("FIGURE ihp_cycles %0d", pix_cycles);
         $display("FIGURE ihp_mismatches %0d", beat_mismatches);
         $display("FIGURE ihp_port_mismatches %0d", pixel_mismatches + apb_mismatches);
+
+        // A bit that never changes in the compared beats is not compared at all
+        $display("FIGURE ihp_fixed_height_bits %0d", $countones(~(seen_one & seen_zero)));
+        for (int bit_index = 0; bit_index < 48; bit_index++)
+            if (!(seen_one[bit_index] && seen_zero[bit_index]))
+                $display("height bit %0d is %0d in every compared beat", bit_index, seen_one[bit_index]);
 
         if (!bench_passed)
             reasons.push_back("the bench did not pass on the sky130 netlist");
