@@ -65,6 +65,10 @@ during global placement                                4.2 to 5.8% of the die
                                                        south band
 routability-driven global placement                    no change at the default    no
                                                        target, mixed at 0.75
+lane to center split of 100:100 or 140:100 in place    1.2 to 4.8% over 100%,      no
+of 118:100, tried later with the clock tree of          tightest 116 to 123%; at
+Run 014                                                 140:100 one draw's first
+                                                       slack fell to -3.31 ns
 =====================================================  ==========================  =================
 
 The flush columns move the tied port-1 pins of the one-port memories to the
