@@ -1,6 +1,6 @@
-=================================================
+====================================================
  Run 013: channel mouths and the first global route
-=================================================
+====================================================
 
 1. Run
 ======
@@ -66,8 +66,8 @@ during global placement                                4.2 to 5.8% of the die
 routability-driven global placement                    no change at the default    no
                                                        target, mixed at 0.75
 lane to center split of 100:100 or 140:100 in place    1.2 to 4.8% over 100%,      no
-of 118:100, tried later with the clock tree of          tightest 116 to 123%; at
-Run 014                                                 140:100 one draw's first
+of 118:100, tried later with the clock tree of         tightest 116 to 123%; at
+Run 014                                                140:100 one draw's first
                                                        slack fell to -3.31 ns
 =====================================================  ==========================  =================
 

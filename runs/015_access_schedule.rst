@@ -67,18 +67,18 @@ with the items::
 
 The figures before and after are given in the following table.
 
-================================  ==============  ==============
-Figure                            Before          After
-================================  ==============  ==============
-mutants caught, all               29 of 30        30 of 30
-mutants caught, control           18 of 20        20 of 20
-survivors                         27, 92, 101     none
-lines, branches covered           100%, 100%      100%, 100%
-memory accesses checked           none            3.2 million
-APB reads compared with the model part of them    10,702
-STATUS.RUNNING decided            2 reads         1,095 of 1,118
-nine runs, wall time              20.0 s          21.3 s
-================================  ==============  ==============
+==================================  ==============  ==============
+Figure                              Before          After
+==================================  ==============  ==============
+mutants caught, all                 29 of 30        30 of 30
+mutants caught, control             18 of 20        20 of 20
+survivors                           27, 92, 101     none
+lines, branches covered             100%, 100%      100%, 100%
+memory accesses checked             none            3.2 million
+APB reads compared with the model   part of them    10,702
+STATUS.RUNNING decided              2 reads         1,095 of 1,118
+nine runs, wall time                20.0 s          21.3 s
+==================================  ==============  ==============
 
 The run times were taken back to back on the same machine. Each survivor
 was also applied by hand to a copy of the RTL outside ``rtl/``, in the
