@@ -95,7 +95,7 @@ Section 11.
        advance is capped at 0.5 ns. The figures are estimates.
      - The placed timing report lists the read paths of the eight read
        ports (Run 007). The clock script measures the SRAM clock lead at
-       ss and ff in every mode, at most 0.22 ns in Run 008.
+       ss and ff in every mode, at most 0.36 ns in Run 018.
    * - 8
      - Samples (65535, 65535, 0, 0) give a magnitude of 76,310, which wraps
        in 16 bits to 10,774.
@@ -129,8 +129,8 @@ Section 11.
      - minor
      - The floorplan check measures standard-cell area over core area less
        macro area, and the README quotes both figures.
-     - The floorplan check in CI (44.6% in Run 011), seen to fail on a DEF
-       with two pins swapped.
+     - The floorplan check in CI (44.3% in Run 018), seen to fail on a pin
+       order with two height pins swapped (Run 017).
    * - 13
      - ``m_height_tready`` is an input whose path reaches the advance
        register, and register-to-pin outputs have no buffer at the port.
@@ -138,7 +138,7 @@ Section 11.
      - ``m_height_tready`` is budgeted as an input into the slice and the
        advance register, and each output has a buffer after its register.
      - ``signoff run --early`` in CI, and the electrical and port checks of
-       Run 011.
+       Run 018.
    * - 14
      - A line abandoned in pass 0 leaves its own coefficient block in the
        input slice, so the next line takes it and every later line uses
