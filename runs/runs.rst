@@ -33,3 +33,4 @@ are given in the following table, one row a run, in order.
    "018", "make signoff from a clean checkout with --record, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "019", "release run, PASS", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "020", "IHP comparison repeated at the reset WEIGHT, no height bit fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "021", "make signoff and release run at 2700115, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
