@@ -713,9 +713,12 @@ STATUS.PIXEL_RESET          150 ns after     the same, from each edge of ``pix_r
 The RUNNING window is longer where a line start waits for ENABLE to be
 received, for fillers or behind an output stall. A line that ends in
 fillers reads 1 until the last filler has been issued (Interface,
-Section 3.2), but the bench accepts either value there, so a RUNNING that
-fell early during fillers would not be caught. Both STATUS levels may read either value for 150 ns after an APB
-reset, when their synchronizers restart.
+Section 3.2). The sequencer issues at most one filler a cycle, so the bench
+requires RUNNING to read 1 from the abandoning beat until one cycle less
+than the fillers have passed, unless a pixel reset comes first, and it reads
+STATUS half-way through the fillers of each line abandoned in pass 31 in
+``framing``. Both STATUS levels may read either value for 150 ns after an
+APB reset, when their synchronizers restart.
 
 The model follows Section 7.3 for events: an event that comes while a
 toggle is unacknowledged is sent after the acknowledge, and the events that

@@ -155,3 +155,10 @@ build   = "tclsh tests/cases/tied_height_bit.tcl build/ihp/montijo_psp.v"
 command = "make -o build/flow/final.odb -o build/ihp/montijo_psp.v -o build/ihp/equiv/pass ihp-compare CHECK_NETLIST=build/flow/final.v"
 says    = "cycles differ on the height stream"
 needs   = ["build/flow/final.v", "build/ihp/montijo_psp.v", "build/ihp/equiv/in/montijo_psp.v"]
+
+# The bench's hold on STATUS.RUNNING through the fillers of a line abandoned
+# in pass 31 (Interface, Section 3.2)
+[[fault]]
+name  = "running_ends_before_fillers"
+patch = "tests/cases/running_ends_before_fillers.patch"
+fails = "bench"

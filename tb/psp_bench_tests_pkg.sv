@@ -77,8 +77,8 @@ package psp_bench_tests_pkg;
                 return;
             finished = 1'b1;
             check_accesses_made();
-            $display("NOTE %0d register reads checked, STATUS.RUNNING decided in %0d of %0d STATUS reads",
-                     reads_checked, running_decided, status_reads);
+            $display("NOTE %0d register reads checked, STATUS.RUNNING decided in %0d of %0d STATUS reads (%0d during fillers)",
+                     reads_checked, running_decided, status_reads, running_reads_in_fill);
             if (failures == 0) begin
                 $display("BENCH PASS");
                 $finish;
@@ -199,7 +199,9 @@ package psp_bench_tests_pkg;
         // beat, or of the beat that abandons it, and either value is accepted
         // until the edge has shown in STATUS. That takes STATUS_WINDOW, more
         // where the beat waits in the input slice for ENABLE, for fillers or
-        // behind an output stall. Fillers may count as running or not.
+        // behind an output stall. A line abandoned in pass 31 still runs
+        // while its fillers are issued, one a cycle at most after the
+        // abandoning beat, unless a pixel reset ends them first.
         typedef struct {
             realtime started;
             longint  stalls_at_start;
@@ -210,6 +212,7 @@ package psp_bench_tests_pkg;
             realtime ended;
             longint  stalls_at_end;
             int      fillers;
+            realtime fill_cut;
         } line_run_t;
 
         typedef struct {
@@ -274,6 +277,7 @@ package psp_bench_tests_pkg;
             run.start_known     = 1'b0;
             run.ended           = -1.0;
             run.fillers         = 0;
+            run.fill_cut        = -1.0;
             line_runs.push_back(run);
             fillers_due = 0;
         endfunction
@@ -310,6 +314,19 @@ package psp_bench_tests_pkg;
             end
         endfunction
 
+        // The earliest time at which the fillers of an ended line can all
+        // have been issued
+        function realtime fill_end(input int index);
+            realtime fill_until;
+
+            if (line_runs[index].fillers < 2)
+                return line_runs[index].ended;
+            fill_until = line_runs[index].ended + (line_runs[index].fillers - 1) * pix_period_ns * 1ns;
+            if (line_runs[index].fill_cut >= 0 && line_runs[index].fill_cut < fill_until)
+                fill_until = line_runs[index].fill_cut;
+            return fill_until;
+        endfunction
+
         function void running_range(input realtime read_at, output bit must, output bit may);
             realtime rise_from;
             realtime rise_by;
@@ -338,7 +355,7 @@ package psp_bench_tests_pkg;
                 end
                 if (rise_from >= 0 && rise_from <= read_at && (open_line || fall_by >= read_at))
                     may = 1'b1;
-                if (rise_by >= 0 && rise_by <= read_at && (open_line || line_runs[i].ended >= read_at))
+                if (rise_by >= 0 && rise_by <= read_at && (open_line || fill_end(i) >= read_at))
                     must = 1'b1;
             end
 
@@ -997,6 +1014,7 @@ package psp_bench_tests_pkg;
         int reads_checked   = 0;
         int status_reads    = 0;
         int running_decided = 0;
+        int running_reads_in_fill = 0;
 
         // Read data is sampled one edge before the transfer completes
         function void check_read(input logic [11:0] address, input logic [31:0] data, input realtime at);
@@ -1263,6 +1281,8 @@ package psp_bench_tests_pkg;
             pixel_reset.released = -1.0;
             pixel_resets.push_back(pixel_reset);
             line_run_ended(0);
+            if (line_runs.size() != 0 && line_runs[line_runs.size() - 1].fill_cut < 0)
+                line_runs[line_runs.size() - 1].fill_cut = $realtime;
             fillers_due = 0;
 
             // The running line and every pixel in flight are lost
@@ -1615,6 +1635,15 @@ package psp_bench_tests_pkg;
             send_line(faulty);
             send_line(next);
             sample_hold = 1'b0;
+
+            // STATUS.RUNNING holds while the fillers of a line abandoned in
+            // pass 31 are issued: read it half-way through them
+            if (pass == 31 && BEATS - beat >= 64) begin
+                wait_position(faulty.id, pass, beat);
+                wait_ns((BEATS - beat) / 2 * pix_period_ns);
+                running_reads_in_fill++;
+                apb_check(REG_STATUS);
+            end
 
             // Errors raised by the dropped remains of the line would show here
             if (!cut && fault != FAULT_EARLY_TUSER) begin
