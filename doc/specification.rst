@@ -759,7 +759,9 @@ clocks                 skew and insertion delay at every corner and mode, and th
 =====================  =======================================================================
 
 Each of these checks is seen to fail on a bad input of its own, planted by
-the sign-off command in a copy of the project (Run 017). The IHP comparison
+the sign-off command in a copy of the project (Run 017). The bench's hold on
+STATUS.RUNNING through fillers is planted the same way: RUNNING taken from
+the line state alone fails ``framing`` (Run 022). The IHP comparison
 repeats the workload with WEIGHT at its reset value, since a random SHIFT of
 11 keeps every confidence under 128, and it reports the height bits that
 never change in the compared beats. None stays fixed (Run 020).
