@@ -10,6 +10,12 @@ synth = "build/synth/montijo_psp.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
+# The kit's density rules run with the rest of DRC. The block has no metal
+# fill, and its abstract covers met1 to met4, so no fill of the chip's can
+# reach inside it.
+[decks]
+density = true
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
