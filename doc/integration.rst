@@ -273,8 +273,14 @@ length and content.
 The following items were not checked by the block's sign-off, and the chip
 must cover them.
 
-* The kit's DRC density rules. The block carries no metal fill, so its
-  density is judged at the chip after fill.
+* Minimum and windowed metal density. The kit's density deck bounds each
+  layer's density from above over the whole block, and the block meets it
+  with no metal fill: li1 18.1%, met1 20.4%, met2 15.2%, met3 7.3%, met4
+  7.6% and met5 7.2%, against at most 60% (76% on met5), with the SRAM
+  macros' own metal counted (Run 023). The deck has no lower bound and no
+  windows. The abstract covers met1 to met4 over the whole block, so a
+  chip-level fill cannot reach inside it: where the chip's rules ask for a
+  minimum density, fill must be added to the block's GDS.
 * The inside of the SRAM macros, which DRC and LVS take as the kit's black
   boxes.
 * SRAM timing, power and IR drop beyond the typical view. The macros have
