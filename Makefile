@@ -26,7 +26,7 @@ all: place
 
 test: ci
 
-ci: lock sim synth place check-floorplan equiv-layout early function
+ci: lock sim synth place check-floorplan check-memory-gates equiv-layout early function
 	@echo "ci: every stage passed"
 
 lock:
@@ -48,7 +48,7 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 
 # Every result from the committed files, then the sign-off command and the
 # project's own checks on the routed layout
-signoff: gds synth-ihp check-floorplan check-clocks
+signoff: gds synth-ihp check-floorplan check-clocks check-memory-gates
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
 	$(MAKE) paths

@@ -24,7 +24,7 @@ SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
-        check-floorplan check-clocks macro-access
+        check-floorplan check-clocks check-memory-gates macro-access
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -42,10 +42,12 @@ layout-picture: doc/layout.png
 # ------------------------------------------------------------------------------
 
 # Antenna repair needs a gate area on every memory input, which the kit's
-# abstract leaves out.
+# abstract leaves out. check-memory-gates holds it to the macro's netlist.
+SRAM_INPUT_GATE_AREA = 0.06
+
 $(SRAM_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA $(SRAM_INPUT_GATE_AREA) ;" }' $< > $@
 
 # The typical view limits address and mask slew to 0.04 ns, which no cell
 # meets and which stops repair, so the constraints' design limit holds there.
@@ -150,6 +152,13 @@ check-clocks: $(FLOW_RESULTS)/final.odb
 	    status=$$?; sed -n '/^corner/,$$p' $(FLOW_LOGS)/check_clocks.log; \
 	    grep -q "^PASS clocks\|^FAIL clocks" $(FLOW_LOGS)/check_clocks.log && exit $$status; \
 	    tail -5 $(FLOW_LOGS)/check_clocks.log; exit 1
+
+# The gate area behind each memory input, from the kit's transistor netlist
+# of the macro, against the area that the layout's abstract assumes
+check-memory-gates: signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).spice
+	@mkdir -p $(FLOW_RESULTS)/reports
+	python3 signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).spice $(SRAM) \
+	    $(SRAM_INPUT_GATE_AREA) $(FLOW_RESULTS)/reports/memory_gates.txt
 
 # Trial route of the memory pins on a placed database
 macro-access: $(FLOW_RESULTS)/7_detail_place.odb

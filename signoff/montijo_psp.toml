@@ -168,3 +168,9 @@ needs   = ["build/flow/final.v", "build/ihp/montijo_psp.v", "build/ihp/equiv/in/
 name  = "running_ends_before_fillers"
 patch = "tests/cases/running_ends_before_fillers.patch"
 fails = "bench"
+
+[[fault]]
+name    = "memory_gate_area_overstated"
+patch   = "tests/cases/memory_gate_area_overstated.patch"
+command = "make check-memory-gates"
+says    = "inputs have less gate area than the abstract's"
