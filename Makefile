@@ -16,7 +16,8 @@ SIGNOFF_OUT    = build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test ci lock function early signoff release clean
+.PHONY: all test ci lock function early signoff release clean check-supply-current \
+        supply-current-case
 
 all: place
 
@@ -26,7 +27,8 @@ all: place
 
 test: ci
 
-ci: lock sim synth place check-floorplan check-memory-gates equiv-layout early function
+ci: lock sim synth place check-floorplan check-memory-gates supply-current-case equiv-layout early \
+    function
 	@echo "ci: every stage passed"
 
 lock:
@@ -53,6 +55,25 @@ signoff: gds synth-ihp check-floorplan check-clocks check-memory-gates
 	$(MAKE) handoff
 	$(MAKE) paths
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) check-supply-current
+
+# Average current density of every supply segment and via, from the currents
+# that the sign-off's IR drop analysis writes
+SUPPLY_CURRENTS = $(SIGNOFF_OUT)/full/ir/VPWR.current.csv $(SIGNOFF_OUT)/full/ir/VGND.current.csv
+
+check-supply-current:
+	@mkdir -p $(SIGNOFF_OUT)
+	python3 signoff/check_supply_current.py $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	    $(SIGNOFF_OUT)/supply_current.txt $(SUPPLY_CURRENTS)
+
+# The same check must fail on a via over its limit
+supply-current-case:
+	@mkdir -p $(SIGNOFF_OUT)
+	! python3 signoff/check_supply_current.py $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	    $(SIGNOFF_OUT)/supply_current_case.txt tests/cases/supply_current_over_limit.csv \
+	    > $(SIGNOFF_OUT)/supply_current_case.log
+	grep -q "^FAIL supply current: 1 segments or vias over" $(SIGNOFF_OUT)/supply_current_case.log
+	@echo "supply current check fails on tests/cases/supply_current_over_limit.csv, as it must"
 
 # The release bars on the layout that make signoff built, where nothing may
 # stay open
