@@ -188,6 +188,17 @@ block's sign-off holds it to that share. Its own drop, from the met5 straps
 to the cells, is 0.016% (0.29 mV) on VGND and 0.013% on VPWR (Run 018), an
 estimate on the SRAM view.
 
+At the same power, every segment and via of the grid below met5 carries at
+most 71.4% of its average current limit in the technology LEF, with wires
+taken at their layer's minimum width and vias as a single cut (``make
+check-supply-current``, Run 024). The worst is the via4 from a memory's
+ring stripe to its met5 strap, at 1.78 mA against 2.49 mA a cut; the real
+vias there have several cuts. The worst met4 segment carries 1.08 mA,
+53% of the limit at the minimum width of 0.3 um and about 10% at the
+straps' 1.6 um. The analysis feeds every met5 strap along its length, so
+the current in the straps themselves is the chip grid's to judge with its
+bumps.
+
 5. Timing at the ports
 ======================
 
@@ -286,10 +297,19 @@ must cover them.
 * SRAM timing, power and IR drop beyond the typical view. The macros have
   only a typical Liberty view, used at every corner with a 10% derate, so
   every memory path, the block's power and its IR drop are estimates.
-* Antenna rules at the memory inputs, beyond the gate area of 0.06 um2 that
-  the layout's copy of the macro abstract adds to each input. The kit's
-  abstract gives none, so the true ratios at those pins are not known.
+* The macro's own wiring in the antenna ratios at the memory inputs. The
+  kit's abstract gives the inputs no gate area, so the layout's copy of it
+  gives each 0.06 um2, and the antenna check holds the block's wires to
+  that. The kit's transistor netlist of the macro puts 0.222 um2 of gate
+  behind each clock pin and 0.600 um2 behind every other input
+  (``make check-memory-gates``, Run 024), so the assumed area is 3.7 to 10
+  times smaller than the real one and the check is stricter than the rule.
+  The metal inside the macro from each pin to its gates is not in the
+  abstract and was not counted.
 * Glitch power, since the power run takes its activity from a simulation
   without cell delays.
+* Supply current beyond the average limits of Section 4.2: RMS and peak
+  currents, and the current in the met5 straps, which depends on the chip's
+  bumps.
 * Timing between the block and the chip in ``shift`` through the Liberty
   views, which hold ``func`` only (Section 5).

@@ -756,10 +756,18 @@ floorplan              utilization, keep-outs, pin sides and order, macro orient
                        legality, supply pins, chains and routing layers of the placed design
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
                        lead on the capture registers, at most 0.5 ns at ss and ff
+memory gates           the gate area behind each SRAM input in the kit's transistor netlist
+                       of the macro, at least the 0.06 um2 that the layout's abstract gives
+                       the antenna check
+supply current         every segment and via of the supply grid, from the sign-off's IR drop
+                       analysis, within its average current limit in the technology LEF, at
+                       its layer's minimum width and one cut a via
 =====================  =======================================================================
 
 Each of these checks is seen to fail on a bad input of its own, planted by
-the sign-off command in a copy of the project (Run 017). The bench's hold on
+the sign-off command in a copy of the project (Run 017; the memory gate
+check, Run 024). The supply current check is seen to fail in every ``make
+test``, on a case with a via over its limit. The bench's hold on
 STATUS.RUNNING through fillers is planted the same way: RUNNING taken from
 the line state alone fails ``framing`` (Run 022). The IHP comparison
 repeats the workload with WEIGHT at its reset value, since a random SHIFT of

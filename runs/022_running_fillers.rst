@@ -21,8 +21,8 @@ the sign-off command's function checks (``--only
 design,bench,coverage,mutants``). That copy became the planted fault
 ``running_ends_before_fillers``. Commit ``71ea2e3`` was then cloned into a
 new folder with an empty ``build/``, and ``make signoff`` and ``make
-release`` were run in it (6 layout threads, 10 sign-off jobs): 17 minutes 56
-seconds and 15 minutes 47 seconds.
+release`` were run in it, with the defaults of 4 layout threads and 8
+sign-off jobs: 17 minutes 56 seconds and 15 minutes 47 seconds.
 
 2. Results
 ==========

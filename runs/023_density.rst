@@ -12,8 +12,8 @@ of the configuration in a scratch folder) passed, so commit ``d9b75d4``
 turns them on in the sign-off configuration (``[decks] density``). The
 layout, the RTL and the bench are those of Run 022. Commit ``d9b75d4`` was
 cloned into a new folder with an empty ``build/``, and ``make signoff``
-and ``make release`` were run in it (6 layout threads, 10 sign-off jobs):
-20 minutes 18 seconds and 16 minutes 32 seconds.
+and ``make release`` were run in it, with the defaults of 4 layout threads
+and 8 sign-off jobs: 20 minutes 18 seconds and 16 minutes 32 seconds.
 
 2. Results
 ==========

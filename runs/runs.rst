@@ -36,3 +36,4 @@ are given in the following table, one row a run, in order.
    "021", "make signoff and release run at 2700115, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "022", "bench holds STATUS.RUNNING through fillers; make signoff and release run at 71ea2e3, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "023", "the kit's density rules in DRC; make signoff and release run at d9b75d4, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
+   "024", "memory gate and supply current checks; make signoff and release run at 2e506a0, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
