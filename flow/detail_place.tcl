@@ -2,7 +2,7 @@
 # detail_place.tcl : legal placement and placed timing
 # ==============================================================================
 
-set stage_input 6_repair
+set stage_input 6_spares
 source [file join [file dirname [info script]] load.tcl]
 
 # Tie cells beside some cells break the n-well rule npc.2, so they keep one

@@ -89,7 +89,11 @@ $(FLOW_RESULTS)/5_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_STAGE) $(FLOW_RES
 $(FLOW_RESULTS)/6_repair.odb: flow/repair.tcl flow/supply.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/5_scan_stitch.odb
 	$(call pnr_stage,repair,6_repair)
 
-$(FLOW_RESULTS)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/6_repair.odb
+$(FLOW_RESULTS)/6_spares.odb: flow/spares.tcl flow/supply.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/6_repair.odb
+	$(call pnr_stage,spares,6_spares)
+	tail -18 $(FLOW_RESULTS)/reports/spares.txt
+
+$(FLOW_RESULTS)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_STAGE) $(FLOW_RESULTS)/6_spares.odb
 	$(call pnr_stage,detail_place,7_detail_place)
 	cat $(FLOW_RESULTS)/reports/placed_timing.txt
 
@@ -101,7 +105,7 @@ $(FLOW_RESULTS)/8_cts.odb: flow/cts.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RE
 	$(call pnr_stage,cts,8_cts)
 	cat $(FLOW_RESULTS)/reports/cts_clocks.txt
 
-$(FLOW_RESULTS)/9_global_route.odb: flow/global_route.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/8_cts.odb
+$(FLOW_RESULTS)/9_global_route.odb: flow/global_route.tcl flow/mouth_congestion.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/8_cts.odb
 	$(call pnr_stage,global_route,9_global_route)
 	head -4 $(FLOW_RESULTS)/reports/global_route_timing.txt
 

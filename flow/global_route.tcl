@@ -15,6 +15,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ------------------------------------------------------------------------------
 
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+source $flow_dir/mouth_congestion.tcl
+report_mouth_congestion $reports_dir/mouth_congestion.txt
 estimate_parasitics -global_routing
 report_corner_slacks $reports_dir/global_route_before_repair.txt
 

@@ -140,6 +140,71 @@ set dont_use_cells      {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* 
                          sky130_fd_sc_hd__and2_0}
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One group can build a typical fix of a few gates and a register. Each cell
+# is spare_<group>_<name>, and the two rows are filled west to east.
+set spare_cells {
+    inv_a    sky130_fd_sc_hd__inv_2
+    inv_b    sky130_fd_sc_hd__inv_2
+    nand2_a  sky130_fd_sc_hd__nand2_2
+    nand2_b  sky130_fd_sc_hd__nand2_2
+    nor2_a   sky130_fd_sc_hd__nor2_2
+    nor2_b   sky130_fd_sc_hd__nor2_2
+    a21oi    sky130_fd_sc_hd__a21oi_2
+    o21ai    sky130_fd_sc_hd__o21ai_2
+    mux2     sky130_fd_sc_hd__mux2_2
+    xor2     sky130_fd_sc_hd__xor2_2
+    buf      sky130_fd_sc_hd__buf_4
+    dfrtp    sky130_fd_sc_hd__dfrtp_2
+    diode_a  sky130_fd_sc_hd__diode_2
+    diode_b  sky130_fd_sc_hd__diode_2
+    tie      sky130_fd_sc_hd__conb_1
+}
+set spare_rows {
+    {inv_a tie inv_b nand2_a nand2_b nor2_a nor2_b a21oi diode_a}
+    {o21ai mux2 xor2 buf dfrtp diode_b}
+}
+set spare_tie_pin LO
+
+# Groups for each unit, beside the registers that a fix would touch, as
+# {name groups register patterns}. The groups of a unit split its registers
+# into equal shares along the longer side of their box.
+set spare_units {
+    regs          1 {u_regs.*}
+    crossings     1 {u_config_crossing.* u_*_error_crossing.* u_line_done_crossing.* u_sync_*}
+    seq           2 {u_seq.*}
+    lane0_acc     1 {u_lane0.u_acc.*}
+    lane0_atan    3 {u_lane0.u_atan.*}
+    lane0_unwrap  2 {u_lane0.u_unwrap.*}
+    lane0_height  2 {u_lane0.u_height.*}
+    lane0_fusion  2 {u_lane0.u_fusion.*}
+    lane0_cf      1 {u_lane0.u_cf_mem.u_capture.*}
+    lane0_pm      1 {u_lane0.u_pm_mem.u_capture.*}
+    lane0_sc      1 {u_lane0.u_sc_mem.u_capture.*}
+    lane0_wh      1 {u_lane0.u_wh_mem.u_capture.*}
+    lane1_acc     1 {u_lane1.u_acc.*}
+    lane1_atan    3 {u_lane1.u_atan.*}
+    lane1_unwrap  2 {u_lane1.u_unwrap.*}
+    lane1_height  2 {u_lane1.u_height.*}
+    lane1_fusion  2 {u_lane1.u_fusion.*}
+    lane1_cf      1 {u_lane1.u_cf_mem.u_capture.*}
+    lane1_pm      1 {u_lane1.u_pm_mem.u_capture.*}
+    lane1_sc      1 {u_lane1.u_sc_mem.u_capture.*}
+    lane1_wh      1 {u_lane1.u_wh_mem.u_capture.*}
+}
+
+# Groups keep this far from every placement blockage (channel mouths, column
+# gaps, north margin) and memory halo, and are sought within the radius of
+# their registers. Cells under a group are pushed aside by legalization, so
+# a place is scored by its distance plus the cell area that it covers.
+set spare_keepout       10.0
+set spare_radius        150.0
+set spare_step          4.6
+set spare_cover_weight  0.5
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
