@@ -107,11 +107,17 @@ $(HANDOFF_DIR)/montijo_psp.ihp.v: $(HANDOFF_IHP) $(HANDOFF_SOURCES)
 
 .PHONY: paths
 
-paths: $(HANDOFF_RUN)/setup_ss_100C_1v60.txt $(HANDOFF_RUN)/hold_ff_n40C_1v95.txt
-	@head -6 $^
+paths: $(HANDOFF_RUN)/setup_ss_100C_1v60.txt $(HANDOFF_RUN)/hold_ff_n40C_1v95.txt \
+       $(HANDOFF_RUN)/functional_ss_100C_1v60.txt
+	@head -6 $(wordlist 1,2,$^)
+	@sed -n '/^group/,/^$$/p' $(word 3,$^)
 
-$(HANDOFF_RUN)/setup_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)/montijo_psp.%.spef
-	$(call handoff_session,paths,setup_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=max HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$@)
+# The setup run also writes the worst register and memory paths by group
+$(HANDOFF_RUN)/setup_%.txt $(HANDOFF_RUN)/functional_%.txt: handoff/paths.tcl constraints/func.sdc \
+                                                            $(HANDOFF_DIR)/montijo_psp.%.spef
+	$(call handoff_session,paths,setup_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=max \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$(HANDOFF_RUN)/setup_$*.txt \
+	    HANDOFF_FUNCTIONAL_OUT=$(HANDOFF_RUN)/functional_$*.txt)
 
 $(HANDOFF_RUN)/hold_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)/montijo_psp.%.spef
 	$(call handoff_session,paths,hold_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=min HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$@)
