@@ -172,3 +172,31 @@ macro-access: $(FLOW_RESULTS)/7_detail_place.odb
 doc/layout.png: flow/image.tcl $(FLOW_RESULTS)/final.odb
 	FLOW_IMAGE=$@ FLOW_IMAGE_DEF=$(FLOW_RESULTS)/final.def $(PICTURE) $(PICTURE_FLAGS) flow/image.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1 \
 	    || { tail -5 $(FLOW_LOGS)/layout_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# A change file of eco/ rewires spares on the routed database. Cells keep
+# their places, so only met1 to met4, their vias and the contacts to the
+# cells' pins may differ from the routed layout.
+ECO      ?= id_revision
+ECO_FLOW  = build/eco/$(ECO)/flow
+
+.PHONY: eco-metal
+
+eco-metal: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/final.odb: flow/eco_metal.tcl eco/$(ECO).changes $(FLOW_ROUTED) $(FLOW_RESULTS)/final.odb
+	@mkdir -p $(ECO_FLOW)
+	ECO_CHANGES=eco/$(ECO).changes ECO_RESULTS=$(ECO_FLOW) $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl \
+	    > $(ECO_FLOW)/eco_metal.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_metal.log; exit 1; }
+	cat $(ECO_FLOW)/eco_metal.txt $(ECO_FLOW)/timing.txt
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/final.gds: flow/gds.py $(ECO_FLOW)/final.odb
+	$(PYTHON_EXE) flow/gds.py def=$(ECO_FLOW)/final.def tech=$(FLOW_PLATFORM)/sky130hd.lyt \
+	    "lef=$(GDS_LEFS)" "gds=$(GDS_CELLS)" top=montijo_psp out=$@ > $(ECO_FLOW)/gds.log 2>&1 \
+	    || { tail -5 $(ECO_FLOW)/gds.log; exit 1; }
+	cat $(ECO_FLOW)/gds.log
