@@ -59,18 +59,18 @@ $(SYNTH_DIR)/settings.txt $(IHP_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" | cmp -s - $@ || echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" > $@
 
-# $(1) kit, $(2) output folder
+# $(1) kit, $(2) output folder, $(3) folder that holds rtl/ and constraints/
 define synth_recipe
-	$(SYNTH) tools/synth.tcl $(1) $(2) $(ATAN_ITERATIONS) $(THREADS) 2> $(2)/synth.log \
-	    || { tail -20 $(2)/synth.log; exit 1; }
+	cd $(3) && $(SYNTH) $(CURDIR)/tools/synth.tcl $(1) $(abspath $(2)) $(ATAN_ITERATIONS) $(THREADS) \
+	    2> $(abspath $(2))/synth.log || { tail -20 $(abspath $(2))/synth.log; exit 1; }
 	grep -h "\[FLOW-040\]\|\[PROOF-001\]" $(2)/synth.log
 endef
 
 $(SYNTH_DIR)/montijo_psp.v: tools/synth.tcl constraints/func.sdc $(RTL_SKY130) $(SYNTH_DIR)/settings.txt
-	$(call synth_recipe,sky130,$(SYNTH_DIR))
+	$(call synth_recipe,sky130,$(SYNTH_DIR),.)
 
 $(IHP_DIR)/montijo_psp.v: tools/synth.tcl constraints/ihp/func.sdc $(RTL_IHP) $(IHP_DIR)/settings.txt
-	$(call synth_recipe,ihp,$(IHP_DIR))
+	$(call synth_recipe,ihp,$(IHP_DIR),.)
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -120,23 +120,46 @@ $(LAYOUT_EQUIV)/pass: $(LAYOUT_EQUIV)/montijo_psp.v $(SYNTH_DIR)/reference_scan.
 	touch $@
 
 # ------------------------------------------------------------------------------
+# ECO copies
+# ------------------------------------------------------------------------------
+
+# Synthesis and proof of a patched copy that eco/eco.mk writes under
+# build/eco/NAME, with the script and settings of the main netlist
+.PRECIOUS: build/eco/%/synth/settings.txt
+
+build/eco/%/synth/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" | cmp -s - $@ || echo "ATAN_ITERATIONS=$(ATAN_ITERATIONS)" > $@
+
+build/eco/%/synth/montijo_psp.v: build/eco/%/design.json tools/synth.tcl build/eco/%/synth/settings.txt
+	$(call synth_recipe,sky130,$(@D),build/eco/$*/src)
+
+build/eco/%/synth/equiv/pass: build/eco/%/synth/montijo_psp.v tools/equiv/netlist.yaml
+	$(call equiv_recipe,$(@D),$(<D)/reference.v,$<,$(<D)/stages,$(SKY130_LIBERTY))
+
+# ------------------------------------------------------------------------------
 # Bench runs in the simulator
 # ------------------------------------------------------------------------------
 
 .PHONY: sim
 
+# An ECO copy is simulated by giving its design description, the folder that
+# holds its sources (with a trailing slash) and an output folder
 SIM_DIR        = build/sim
+SIM_DESIGN     = design.json
+SIM_ROOT       =
 SIM_CELLS      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-BENCH_SOURCES  = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
-SIM_SOURCES    = $(RTL_SKY130) tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+SIM_RTL        = $(sort $(wildcard $(SIM_ROOT)rtl/*.sv)) $(sort $(wildcard $(SIM_ROOT)rtl/sky130/*.sv))
+BENCH_SOURCES  = $(shell python3 -c 'import json; b = json.load(open("$(SIM_DESIGN)"))["bench"]; print(" ".join(b["files"]))')
+SIM_SOURCES    = $(SIM_RTL) $(SIM_ROOT)tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
                  $(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v $(BENCH_SOURCES)
 
 # Every run of the bench, in four states, from the plusargs of design.json.
 # The simulator may print warnings after the verdict, so the verdict line is
 # searched for rather than taken from the end.
-sim: $(SIM_SOURCES) design.json
+sim: $(SIM_SOURCES) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
-	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
+	python3 -c 'import json; [print(p) for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]]' > $(SIM_DIR)/runs.txt
 	printf '%s\n' $(SIM_SOURCES) > $(SIM_DIR)/files.f
 	passed=0; failed=0; run=0; \
 	while read -r plusargs; do \
