@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include eco/eco.mk
 include flow/flow.mk
 include tests/checks.mk
 include handoff/handoff.mk
