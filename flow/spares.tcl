@@ -318,7 +318,7 @@ set spare_area  0.0
 set type_count  [dict create]
 foreach group $groups {
     lassign $group name sites
-    set tie_net [odb::dbNet_create $block spare_${name}_tie]
+    set tie_net [odb::dbNet_create $block spare_${name}_tie_lo]
     foreach site $sites {
         lassign $site cell x y
         set master [dict get $masters $cell]

@@ -5,7 +5,8 @@
 # awk -v chains=8 -f chain_lengths.awk SCAN_REPORT NETLIST
 # Prints one plusarg a chain. Fails on a line of the report that it cannot
 # read, a missing or repeated chain, or a chain total that differs from the
-# scan flip-flops of the netlist.
+# scan flip-flops of the netlist. Spare flip-flops stand apart from every
+# chain, with their inputs tied, so they are left out.
 
 FNR == NR && /^chain [0-9]+ +[0-9]+ flops / {
     if ($2 in length_of) {
@@ -34,6 +35,10 @@ FNR == NR {
 # Scan flip-flops of the netlist, with and without enable
 /^ *sky130_fd_sc_hd__se?df[a-z]*_[0-9]+ / {
     scan_flops++
+}
+
+/^ *sky130_fd_sc_hd__e?df[a-z]*_[0-9]+ +spare_/ {
+    next
 }
 
 /^ *sky130_fd_sc_hd__e?df[a-z]*_[0-9]+ / {
