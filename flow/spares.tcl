@@ -331,7 +331,7 @@ foreach group $groups {
         } else {
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"
                     && ![string match *diode* [$master getName]]} {
                     $iterm connect $tie_net
                     incr tied_pins

@@ -517,4 +517,204 @@ foreach inst [$block getInsts] {
 item "supply pins" [expr {$supply_pins > 0 && [llength $unjoined] == 0}] \
     [expr {[llength $unjoined] == 0 ? "$supply_pins supply pins on nets of their kind" : "[llength $unjoined] unjoined, such as [join [lrange $unjoined 0 2] {, }]"}]
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Every cell that the settings ask for, by name, as {group cell master}
+set spare_expected [dict create]
+set spare_groups   {}
+foreach {unit count patterns} $spare_units {
+    for {set part 0} {$part < $count} {incr part} {
+        lappend spare_groups ${unit}_$part
+        foreach {cell master_name} $spare_cells {
+            dict set spare_expected spare_${unit}_${part}_$cell [list ${unit}_$part $cell $master_name]
+        }
+    }
+}
+
+# Keep-outs of the spare stage as {west south east north margin}
+set spare_margin_dbu [expr {round($spare_keepout * $dbu)}]
+set spare_keepouts   {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spare_margin_dbu]
+}
+set blockage_count [llength $spare_keepouts]
+dict for {name inst} $macros {
+    set box [$inst getBBox]
+    lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [expr {$halo_dbu + $spare_margin_dbu}]]
+}
+
+# A clock net is marked as one, feeds a clock pin of a design cell, or
+# leads back to a clock port through repeaters and clock gates
+proc clock_net {net} {
+    if {[$net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [expr {[clock_port $net] in {pix_clk pclk}}]
+}
+
+# Faults by kind, as a count and the first cell or pin
+proc add_fault {kind where} {
+    global spare_faults
+    if {[dict exists $spare_faults $kind]} {
+        lassign [dict get $spare_faults $kind] count first
+        dict set spare_faults $kind [list [incr count] $first]
+    } else {
+        dict set spare_faults $kind [list 1 $where]
+    }
+}
+
+set spare_faults  [dict create]
+set spare_found   [dict create]
+set spare_types   [dict create]
+set unexpected    {}
+set tie_loads     0
+set clearance     ""
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![dict exists $spare_expected $name]} {
+        lappend unexpected $name
+        continue
+    }
+    lassign [dict get $spare_expected $name] group cell master_name
+    set master [$inst getMaster]
+    dict set spare_found $name $group
+    dict incr spare_types [string map {sky130_fd_sc_hd__ ""} [$master getName]]
+    if {[$master getName] ne $master_name} {
+        add_fault "cells of the wrong master" $name
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        add_fault "cells not fixed" $name
+    }
+    if {[dict exists $on_chain $name]} {
+        add_fault "cells on a scan chain" $name
+    }
+
+    # Clearance is the larger of the gaps along x and y, as the stage
+    # measures it against a widened box
+    set box [$inst getBBox]
+    foreach keepout $spare_keepouts {
+        lassign $keepout west south east north margin
+        set gap [expr {max($west - [$box xMax], [$box xMin] - $east, $south - [$box yMax], [$box yMin] - $north)}]
+        set beyond [expr {($gap - $margin) / double($dbu)}]
+        if {$clearance eq "" || $beyond < $clearance} {
+            set clearance $beyond
+        }
+        if {$beyond < 0} {
+            add_fault "cells in a keep-out" $name
+            break
+        }
+    }
+
+    # Inputs on the group's tie net, outputs and diodes open
+    set tie_name spare_${group}_tie_lo
+    set diode [string match *__diode_* [$master getName]]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$cell eq "tie" && [$mterm getName] eq $spare_tie_pin} {
+            if {$net_name ne $tie_name} {
+                add_fault "tie outputs off their net" $name/[$mterm getName]
+            }
+        } elseif {$diode || [$mterm getIoType] ne "INPUT"} {
+            if {$net ne "NULL"} {
+                add_fault [expr {$diode ? "diode pins connected" : "outputs connected"}] $name/[$mterm getName]
+            }
+        } elseif {$net_name ne $tie_name} {
+            add_fault "inputs off their tie net" $name/[$mterm getName]
+        } else {
+            incr tie_loads
+        }
+        if {$net ne "NULL" && $net_name ne $tie_name && [clock_net $net]} {
+            add_fault "pins on a clock net" $name/[$mterm getName]
+        }
+    }
+}
+
+# Every group complete, and each tie net driven by its own tie cell alone
+# and loaded by its own group alone
+set groups_found [lsort -unique [dict values $spare_found]]
+foreach group $spare_groups {
+    set present 0
+    foreach {cell master_name} $spare_cells {
+        if {[dict exists $spare_found spare_${group}_$cell]} {
+            incr present
+        }
+    }
+    if {$present != [llength $spare_cells] / 2} {
+        add_fault "groups incomplete" $group
+    }
+    set net [$block findNet spare_${group}_tie_lo]
+    if {$net eq "NULL"} {
+        add_fault "groups without a tie net" $group
+        continue
+    }
+    set drivers 0
+    set strangers 0
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        set owner [expr {[dict exists $spare_found $inst_name] ? [dict get $spare_found $inst_name] : ""}]
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+        if {$owner ne $group} {
+            incr strangers
+        }
+    }
+    if {$drivers != 1} {
+        add_fault "tie nets without one driver" $group
+    }
+    if {$strangers > 0 || [llength [$net getBTerms]] > 0} {
+        add_fault "tie nets reaching other cells" $group
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]
+            && (![regexp {^spare_(.+)_tie_lo$} [$net getName] -> group] || $group ni $spare_groups)} {
+        lappend unexpected [$net getName]
+    }
+}
+
+set spare_text {}
+dict for {kind fault} $spare_faults {
+    lassign $fault count first
+    lappend spare_text "$count $kind, such as $first"
+}
+if {[llength $unexpected] > 0} {
+    set spare_text [linsert $spare_text 0 "[llength $unexpected] unexpected names, such as [lindex $unexpected 0]"]
+}
+set type_text {}
+foreach master_name [lsort -unique [dict values $spare_cells]] {
+    set type [string map {sky130_fd_sc_hd__ ""} $master_name]
+    if {[dict exists $spare_types $type]} {
+        lappend type_text "[dict get $spare_types $type] $type"
+    }
+}
+set spare_passed [expr {[dict size $spare_faults] == 0 && [llength $unexpected] == 0 && [llength $spare_groups] > 0
+                        && [llength $groups_found] == [llength $spare_groups] && $blockage_count > 0}]
+if {$blockage_count == 0} {
+    set spare_text [linsert $spare_text 0 "no placement blockage to hold the spares to"]
+}
+item "spare cells" $spare_passed \
+    [expr {$spare_passed
+           ? [format "%d groups, %d cells (%s), %d tie loads, fixed, %.1f um beyond the keep-outs of %d blockages and %d memories, none on a chain or clock" \
+                 [llength $groups_found] [dict size $spare_found] [join $type_text ", "] $tie_loads \
+                 $clearance $blockage_count [dict size $macros]]
+           : "[llength $groups_found] of [llength $spare_groups] groups, [join [lrange $spare_text 0 3] {, }]"}]
+
 finish
