@@ -185,16 +185,35 @@ detailed_route \
 # Checks
 # ------------------------------------------------------------------------------
 
-# No cell may move, change or appear: fill and spares are base layers too
+# No cell may move, change or appear: fill and spares are base layers too.
+# The router mends an antenna violation that a change of layer cannot mend
+# with a diode of its own and fill beside it, which changes the base layers.
 set places_after [cell_places $block]
-set moved {}
+set added  {}
+set moved  {}
+set diodes {}
 dict for {name place} $places_after {
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    if {![dict exists $places_before $name]} {
+        lappend added $name
+        if {[string match *diode* [lindex $place 0]]} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend diodes [[$iterm getNet] getName]
+                }
+            }
+        }
+    } elseif {[dict get $places_before $name] ne $place} {
         lappend moved $name
     }
 }
-if {[dict size $places_after] != [dict size $places_before] || [llength $moved] > 0} {
-    error "eco_metal: cells added, removed or moved: [lrange $moved 0 9]"
+set removed [expr {[dict size $places_before] + [llength $added] - [dict size $places_after]}]
+if {[llength $diodes] > 0} {
+    error "eco_metal: antenna violation on [lsort -unique $diodes], which the router mended with new cells\
+           ([lrange $added 0 9]); connect a spare diode to the net in the change file"
+}
+if {[llength $added] > 0 || [llength $moved] > 0 || $removed > 0} {
+    error "eco_metal: cells added [llength $added], moved [llength $moved], removed $removed:\
+           [lrange [concat $added $moved] 0 9]"
 }
 
 # The router may also rip up neighbours of the changed nets

@@ -35,7 +35,7 @@ route:          $(FLOW_RESULTS)/10_detail_route.odb
 eco:            $(FLOW_RESULTS)/11_eco.odb
 final:          $(FLOW_RESULTS)/final.odb
 gds:            $(FLOW_RESULTS)/final.gds
-layout-picture: doc/layout.png
+layout-picture: doc/layout.png doc/spares.png
 
 # ------------------------------------------------------------------------------
 # Run-time memory views
@@ -180,16 +180,17 @@ doc/layout.png: flow/image.tcl $(FLOW_RESULTS)/final.odb
 # A change file of eco/ rewires spares on the routed database. Cells keep
 # their places, so only met1 to met4, their vias and the contacts to the
 # cells' pins may differ from the routed layout.
-ECO      ?= id_revision
-ECO_FLOW  = build/eco/$(ECO)/flow
+ECO         ?= id_revision
+ECO_CHANGES ?= eco/$(ECO).changes
+ECO_FLOW     = build/eco/$(ECO)/flow
 
 .PHONY: eco-metal
 
 eco-metal: $(ECO_FLOW)/final.gds
 
-$(ECO_FLOW)/final.odb: flow/eco_metal.tcl eco/$(ECO).changes $(FLOW_ROUTED) $(FLOW_RESULTS)/final.odb
+$(ECO_FLOW)/final.odb: flow/eco_metal.tcl $(ECO_CHANGES) $(FLOW_ROUTED) $(FLOW_RESULTS)/final.odb
 	@mkdir -p $(ECO_FLOW)
-	ECO_CHANGES=eco/$(ECO).changes ECO_RESULTS=$(ECO_FLOW) $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl \
+	ECO_CHANGES=$(ECO_CHANGES) ECO_RESULTS=$(ECO_FLOW) $(PNR) $(PNR_FLAGS) flow/eco_metal.tcl \
 	    > $(ECO_FLOW)/eco_metal.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_metal.log; exit 1; }
 	cat $(ECO_FLOW)/eco_metal.txt $(ECO_FLOW)/timing.txt
 
@@ -200,3 +201,8 @@ $(ECO_FLOW)/final.gds: flow/gds.py $(ECO_FLOW)/final.odb
 	    "lef=$(GDS_LEFS)" "gds=$(GDS_CELLS)" top=montijo_psp out=$@ > $(ECO_FLOW)/gds.log 2>&1 \
 	    || { tail -5 $(ECO_FLOW)/gds.log; exit 1; }
 	cat $(ECO_FLOW)/gds.log
+
+# Spare groups over the placed cells, with the placement blockages
+doc/spares.png: flow/spare_picture.py $(FLOW_RESULTS)/final.odb
+	$(PYTHON_EXE) flow/spare_picture.py def=$(FLOW_RESULTS)/final.def \
+	    "lef=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" out=$@ width=900

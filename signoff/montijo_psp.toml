@@ -63,3 +63,20 @@ name    = "memory_gate_area_overstated"
 patch   = "tests/cases/memory_gate_area_overstated.patch"
 command = "make check-memory-gates"
 says    = "inputs have less gate area than the abstract's"
+
+# A spare group moved into a column gap, out of its keep-out
+[[fault]]
+name    = "spare_group_in_column_gap"
+build   = "tclsh tests/cases/spare_group_in_column_gap.tcl build/flow/7_detail_place.def"
+command = "make -o build/flow/7_detail_place.odb check-floorplan"
+says    = "cells in a keep-out"
+needs   = ["build/flow/7_detail_place.def"]
+
+# A metal-only change that joins a spare register to a distant net without
+# a spare diode must stop the stage
+[[fault]]
+name    = "eco_long_net"
+build   = "cp tests/cases/eco_long_net.changes eco/id_revision.changes"
+command = "make -o build/flow/final.odb eco-metal"
+says    = "antenna violation on"
+needs   = ["build/flow/final.odb"]
