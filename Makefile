@@ -18,7 +18,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci lock function early signoff release clean check-supply-current \
-        supply-current-case
+        supply-current-case eco-signoff
 
 all: place
 
@@ -57,6 +57,14 @@ signoff: gds synth-ihp check-floorplan check-clocks check-memory-gates
 	$(MAKE) paths
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) check-supply-current
+	$(MAKE) eco-signoff
+
+# The trial metal-only ECO on the routed layout, signed off as a variant of
+# its own. It is a record of the stage and is not released.
+ECO_SIGNOFF_CONFIG = signoff/montijo_psp_eco.toml
+
+eco-signoff: eco-synth eco-metal
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # Average current density of every supply segment and via, from the currents
 # that the sign-off's IR drop analysis writes
@@ -82,4 +90,4 @@ release:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release
 
 clean:
-	rm -rf build/synth build/ihp build/flow build/sim build/signoff
+	rm -rf build/synth build/ihp build/flow build/sim build/signoff build/eco
