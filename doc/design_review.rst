@@ -11,10 +11,13 @@ through the plan (area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards), and reported only faults that could be shown with a failing case.
 A second review of the plan added five cases. The plan was then fixed, and
-the Specification holds the fixed behaviour.
+the Specification holds the fixed behaviour. The spare cells and the
+metal-only ECO stage of release 1.1 were reviewed in the same way before
+they were built, against the requirements, the release 1.0 project and the
+sign-off command's documentation.
 
-2. Findings
-===========
+2. Plan review
+==============
 
 The findings are given in the following table. A bench run is named by its
 plusarg (``test=NAME``), and the runs are listed in the Specification,
@@ -139,7 +142,22 @@ Section 11.
        advance register, and each output has a buffer after its register.
      - ``signoff run --early`` in CI, and the electrical and port checks of
        Run 018.
-   * - 14
+
+3. Second review
+================
+
+The cases of the second review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
      - A line abandoned in pass 0 leaves its own coefficient block in the
        input slice, so the next line takes it and every later line uses
        the coefficients of the line before.
@@ -149,7 +167,7 @@ Section 11.
        only from its pass 1 (Specification, Section 6.3).
      - ``test=coef_faults`` abandons a line in pass 0 by a misplaced
        ``tlast`` and by a pixel reset, and checks the next line.
-   * - 15
+   * - S2
      - A stall that starts while reads are in flight makes the single
        capture register either drop the new word or overwrite the word
        that its consumer has not taken.
@@ -158,7 +176,7 @@ Section 11.
        the first stalled edge (Specification, Section 4.2).
      - ``test=stalls`` holds ``m_height_tready`` low at every phase around
        pass 31.
-   * - 16
+   * - S3
      - After a pixel reset the first line runs on the cleared copy of CTRL,
        and after an APB reset the pixel domain keeps the old configuration.
      - serious
@@ -167,7 +185,7 @@ Section 11.
        (Specification, Section 7.2).
      - ``test=reset_alone`` resets each domain alone with CTRL enabled and
        non-default RATIO and WEIGHT, and checks the next lines.
-   * - 17
+   * - S4
      - The event toggle and the reset indication cross on separate
        synchronizers, so a pixel reset can create a false event or lose a
        real one.
@@ -176,7 +194,7 @@ Section 11.
        during a pixel reset (Specification, Section 7.3).
      - ``test=reset_events`` places a pixel reset just before and just
        after each kind of event.
-   * - 18
+   * - S5
      - RATIO written during pass 0 is copied at the start of pass 1 and
        used by the running line, although a write during a line must take
        effect at the next line.
@@ -186,3 +204,75 @@ Section 11.
        Section 6.1).
      - ``test=config_timing`` writes RATIO and WEIGHT during pass 0 and
        checks both lines.
+
+4. Release 1.1 review
+=====================
+
+The findings on the spare cells and the metal-only ECO stage are given in
+the following table. The runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 14
+     - The trial ECO changes an APB read-back, but its sign-off still reads
+       the frozen RTL, model and testbench, so ``gatesim`` and ``rtl`` fail
+       on the ECO netlist.
+     - serious
+     - The RTL, model and testbench change of an ECO is one patch in
+       ``eco/`` that make applies to a copy. The variant's configuration
+       names that copy as its design and the copy's synthesis as its
+       synthesized netlist (Integration Notes, Section 7.2).
+     - Run 026: the trial variant's whole sign-off, with every group that
+       it leaves out named.
+   * - 15
+     - A spare ``dfrtp_2`` D input joined to a net 100 um away on met1
+       breaks the side-area ratio near 70 um, and the flow's repair would
+       add a diode, which changes the base layers.
+     - serious
+     - Every group holds two unconnected ``diode_2``. The ECO stage runs the
+       antenna check and stops on a violation rather than repairing it.
+     - Run 026: the trial's antenna check and ``[frozen]``. A planted fault
+       joins a spare flip-flop to a distant net and must stop the stage.
+   * - 16
+     - Capture registers stand beside their data pins in the channels, and
+       the unwrapper and height stage in the lane channels. Spares in the
+       column gaps or the south band would add a long net to a half-period
+       read, or cross the crowded channel mouths.
+     - serious
+     - Each group stands at the median place of a share of its unit's
+       registers as the 1.0 layout places them, at least 10 um clear of
+       every channel mouth, column gap, north margin and memory halo
+       (Specification, Section 8.7).
+     - Run 025: group positions, and the usage of each channel mouth at
+       the first global route against release 1.0 over five placement
+       draws. The floorplan check holds the positions in CI.
+   * - 17
+     - Groups created before the tie repair would get one tie cell for each
+       of about 25 tied pins, about 800 tie cells pushed through the south
+       band by legalization.
+     - serious
+     - Groups are created and fixed after the tie repair and before
+       detailed placement, each with its own tie cell.
+     - Run 025: 32 tie cells for 768 tied inputs.
+   * - 18
+     - Joining a spare's open output needs a new contact on its li1 pin, and
+       a frozen layer list of met1 to met4 with their vias reports that as
+       a base-layer change.
+     - serious
+     - The sign-off's frozen layer list names the layers that must stay
+       unchanged, and a via counts on both metals that it joins. The plan's
+       list of mcon, met1 to met4 and via to via3 would therefore fail
+       every metal-only change, and li1 cannot be listed without failing
+       the new contact. The variant freezes via4 and met5, and the base
+       layers check holds the cells with their li1 and every layer below.
+       mcon, met1 to met4 and via to via3 may change.
+     - Run 026: the trial's ``[frozen]`` check with its new contacts, and
+       copies of the start layout with a changed met2 wire and a changed
+       met5 strap.

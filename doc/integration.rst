@@ -278,7 +278,98 @@ equal bit for bit and cycle for cycle. ``make scan-shift`` shifts a pattern
 through all eight chains of the layout netlist and checks each chain's
 length and content.
 
-7. Not checked by the block's sign-off
+7. Spare cells and metal-only changes
+=====================================
+
+7.1 Spare cells
+---------------
+
+From release 1.1 the block carries 32 groups of spare cells, 480 cells in
+all (3,844 um2), for functional fixes that are wired in metal alone. Each
+group holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one
+``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4`` and ``dfrtp_2``,
+two unconnected ``diode_2`` and its own tie cell (``conb_1``). Every spare
+input is on the group's tie net ``spare_<group>_tie_lo`` and every output
+is open. A cell is named ``spare_<group>_<name>``, with the names
+``inv_a``, ``inv_b``, ``nand2_a``, ``nand2_b``, ``nor2_a``, ``nor2_b``,
+``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``dfrtp``, ``diode_a``,
+``diode_b`` and ``tie``. The groups stand beside the registers that a fix
+would touch (Specification, Section 8.7). Their places in the layout of
+release 1.1 are given in the following table, as the lower left corner of
+each group's two rows.
+
+====================  ==========================================  ========  ========
+Group                 Registers                                   x, um     y, um
+====================  ==========================================  ========  ========
+``regs_0``            APB registers                               23.5      78.9
+``crossings_0``       crossings                                   87.9      59.8
+``seq_0``             sequencer                                   138.5     97.9
+``seq_1``             sequencer                                   997.7     108.8
+``lane0_acc_0``       accumulator, lane 0                         921.8     269.3
+``lane0_atan_0``      arctangent, lane 0                          248.9     89.8
+``lane0_atan_1``      arctangent, lane 0                          536.4     59.8
+``lane0_atan_2``      arctangent, lane 0                          773.3     87.0
+``lane0_unwrap_0``    unwrapper, lane 0                           441.1     272.0
+``lane0_unwrap_1``    unwrapper, lane 0                           437.9     250.2
+``lane0_height_0``    phase to height, lane 0                     420.4     995.5
+``lane0_height_1``    phase to height, lane 0                     445.7     1041.8
+``lane0_fusion_0``    fusion and divider, lane 0                  435.2     538.6
+``lane0_fusion_1``    fusion and divider, lane 0                  445.7     739.8
+``lane0_cf_0``        coefficient memory captures, lane 0         422.3     867.7
+``lane0_pm_0``        phase memory captures, lane 0               419.1     342.7
+``lane0_sc_0``        sine and cosine memory captures, lane 0     906.2     410.7
+``lane0_wh_0``        weighted sum memory captures, lane 0        906.2     900.3
+``lane1_acc_0``       accumulator, lane 1                         1012.0    125.1
+``lane1_atan_0``      arctangent, lane 1                          1269.1    65.3
+``lane1_atan_1``      arctangent, lane 1                          1540.1    57.1
+``lane1_atan_2``      arctangent, lane 1                          1731.4    95.2
+``lane1_unwrap_0``    unwrapper, lane 1                           1383.2    187.7
+``lane1_unwrap_1``    unwrapper, lane 1                           1383.7    356.3
+``lane1_height_0``    phase to height, lane 1                     1381.8    1071.7
+``lane1_height_1``    phase to height, lane 1                     1413.6    1009.1
+``lane1_fusion_0``    fusion and divider, lane 1                  1396.6    554.9
+``lane1_fusion_1``    fusion and divider, lane 1                  1384.6    750.7
+``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    889.4
+``lane1_pm_0``        phase memory captures, lane 1               1411.7    337.3
+``lane1_sc_0``        sine and cosine memory captures, lane 1     923.2     389.0
+``lane1_wh_0``        weighted sum memory captures, lane 1        923.2     919.4
+====================  ==========================================  ========  ========
+
+7.2 Metal-only change
+---------------------
+
+A functional fix after the base layers are made follows these steps. Only
+mcon, met1 to met4 and via to via3 may change. The cells, li1 and every
+layer below it, met5, the pins and the outline stay as they are.
+
+1. The RTL, model and testbench change is written as one patch,
+   ``eco/NAME.patch``, against the frozen sources. ``make eco-source
+   ECO=NAME`` applies it to a copy under ``build/eco/NAME/src``, ``make
+   eco-sim ECO=NAME`` runs every bench run on the copy, and ``make eco-synth
+   ECO=NAME`` synthesizes the copy and proves the netlist equal to its RTL.
+2. The fix is designed from the spares of the nearest group, with the
+   changed logic read from the copy's synthesized netlist against the
+   release netlist. It is written as a change file, ``eco/NAME.changes``,
+   one change a line: ``net NAME`` declares a new net, ``connect INST PIN
+   NET`` moves a pin to a net, and ``disconnect INST PIN`` leaves a pin open.
+3. ``make eco-metal ECO=NAME`` takes the routed database of the release,
+   applies the change file, removes the wires of the touched nets alone and
+   routes them again. It stops if a cell was moved or added, or if the
+   antenna check finds a violation. A violation is mended by joining one of
+   the group's diodes to the net in the change file
+   (``connect spare_<group>_diode_a DIODE NET``). It writes the database,
+   netlist, parasitics, timing report and GDS under
+   ``build/eco/NAME/flow``, with the cells rewired and the nets rerouted in
+   ``eco_metal.txt``.
+4. The variant is signed off with its own configuration, which includes
+   the block's limits, names the copy as its design and the copy's
+   synthesis as its synthesized netlist, and holds the base layers, pins,
+   pin order and outline to the routed release database.
+
+The stage was tried on a change of the ID register's revision field, which
+was signed off as a variant and not released (Run 026).
+
+8. Not checked by the block's sign-off
 ======================================
 
 The following items were not checked by the block's sign-off, and the chip

@@ -603,6 +603,73 @@ half-period reads. More would run into the macro model's output hold of 1 ns
 after the rising edge, which its Liberty does not time, so the project's
 clock script measures this advance at the slow and fast corners.
 
+8.7 Spare cells
+---------------
+
+From release 1.1 the block carries spare cells, so that a functional fix
+after the base layers are made can be wired in metal alone. The spares stand
+in groups, and each group can build a typical fix of a few gates and one
+register. A group holds the cells in the following table, 120.1 um2 in two
+rows of about 23 and 27 um.
+
+==============================  =====  =============================================
+Cell                            Count  Use
+==============================  =====  =============================================
+``sky130_fd_sc_hd__inv_2``      2      inversion
+``sky130_fd_sc_hd__nand2_2``    2      gates, decodes
+``sky130_fd_sc_hd__nor2_2``     2      gates, decodes
+``sky130_fd_sc_hd__a21oi_2``    1      and-or term
+``sky130_fd_sc_hd__o21ai_2``    1      or-and term
+``sky130_fd_sc_hd__mux2_2``     1      select, enable into a register
+``sky130_fd_sc_hd__xor2_2``     1      parity, compare
+``sky130_fd_sc_hd__buf_4``      1      driving a longer net
+``sky130_fd_sc_hd__dfrtp_2``    1      one register bit with reset
+``sky130_fd_sc_hd__diode_2``    2      antenna repair of the new nets
+``sky130_fd_sc_hd__conb_1``     1      the group's tie cell
+==============================  =====  =============================================
+
+The drive-2 cells can drive a net across a channel without a buffer, and
+the diodes are there because a repair diode cannot be added once the base
+layers are fixed, while a new net into a small gate input can break the
+met1 antenna ratio at about 70 um. Every input of a spare is tied low by the
+group's own tie cell, every output is left open and the diodes are not
+connected, so no spare switches, loads a clock tree or joins a scan chain.
+The tie cell keeps one free site on each side, as the placement padding of
+every tie cell does.
+
+There are 32 groups (480 cells, 3,844 um2, 1.4% of the other standard
+cells). They are created and fixed after the tie repair of placement, since
+that repair would give every tied pin a tie cell of its own, and before
+detailed placement, which moves the other cells out of their way. The
+groups of a unit split its registers, as the layout places them, into equal
+shares along the longer side of their box, and each group stands at the
+nearest free place to the median point of its share. A place must lie at
+least 10 um clear of every channel mouth, column gap, north margin and
+memory halo, and cells that it covers count against it. The units and their
+groups are given in the following table.
+
+==================================  ======  ================================================
+Registers                           Groups  Where they stand
+==================================  ======  ================================================
+APB registers                       1       south-west corner of the band
+crossings and reset synchronizers   1       beside the APB registers
+sequencer                           2       west and center of the band
+accumulator, each lane              1       lane 0 in the center channel, lane 1 in the band
+arctangent, each lane               3       south band
+unwrapper, each lane                2       lower halves of the lane channels
+phase to height, each lane          2       upper halves of the lane channels
+fusion and divider, each lane       2       middle of the lane channels
+capture registers, each memory      1       beside the memory's data pins in its channel
+==================================  ======  ================================================
+
+The plan put the memory capture registers, the unwrapper and the height
+stage in the upper halves of the channels. The layout places the height
+stage and the captures of the upper memories there, but the unwrapper and
+the captures of the lower memories stand in the lower halves, above the
+channel mouths, and their groups stand beside them. Every group lies within
+28 um of its target (Run 025). The spare cells are counted apart from the
+function's placed cells, which they neither pad nor replace.
+
 9. Budgets
 ==========
 
