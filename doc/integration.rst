@@ -95,7 +95,7 @@ pins, and chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``pclk``.
 
 The ``pix_clk`` tree starts at the pin in the middle of the south edge. The
 block's insertion delay, the mean clock arrival at its registers, is given
-in the following table from the release sign-off (Run 018). The stripe
+in the following table from the release 1.1 sign-off (Run 027). The stripe
 fabric balances its own clock against these figures, and the port budgets of
 Section 5 count from the same mean arrival. The Liberty views of Section 6
 carry the latency and the checks at each pin.
@@ -103,13 +103,13 @@ carry the latency and the checks at each pin.
 ==============  ===============  ===============  ================
 Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk`` skew
 ==============  ===============  ===============  ================
-ss_100C_1v60    2.802            1.086            0.258 ns
-tt_025C_1v80    1.540            0.607
-ff_n40C_1v95    1.014            0.410
+ss_100C_1v60    2.813            1.085            0.345 ns
+tt_025C_1v80    1.545            0.604
+ff_n40C_1v95    1.016            0.405
 ==============  ===============  ===============  ================
 
-The registers at the ports sit within 0.091 ns of the mean at ss, and the
-clock slew at every register is at most 112.9 ps at tt.
+The registers at the ports sit within 0.186 ns of the mean at ss, and the
+clock slew at every register is at most 115.2 ps at tt.
 
 3.1 Scan chains
 ---------------
@@ -171,13 +171,13 @@ Part                  Power        Basis
 ====================  ===========  ==========================================
 SRAM macros           50.5 mW      the typical view's power at the workload's
                                    activity, an estimate
-Clock network         7.1 mW       sign-off power run
+Clock network         7.2 mW       sign-off power run
 Other logic           12.6 mW      sign-off power run
 Block                 70.3 mW      about 39 mA at 1.80 V, an estimate
 ====================  ===========  ==========================================
 
 The figures come from the sign-off power run at tt on the sustained
-workload's activity (Run 018), with parasitics from the routed layout. The
+workload's activity (Run 027), with parasitics from the routed layout. The
 activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAM figure rests on the typical-only view.
 
@@ -185,13 +185,14 @@ The specification allows a static IR drop of 3% of the supply on each rail,
 at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
 block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
 block's sign-off holds it to that share. Its own drop, from the met5 straps
-to the cells, is 0.016% (0.29 mV) on VGND and 0.013% on VPWR (Run 018), an
+to the cells, is 0.014% (0.25 mV) on VGND and 0.017% (0.31 mV) on VPWR
+(Run 027), an
 estimate on the SRAM view.
 
 At the same power, every segment and via of the grid below met5 carries at
 most 71.4% of its average current limit in the technology LEF, with wires
 taken at their layer's minimum width and vias as a single cut (``make
-check-supply-current``, Run 024). The worst is the via4 from a memory's
+check-supply-current``, Run 027, as in Run 024). The worst is the via4 from a memory's
 ring stripe to its met5 strap, at 1.78 mA against 2.49 mA a cut; the real
 vias there have several cuts. The worst met4 segment carries 1.08 mA,
 53% of the limit at the minimum width of 0.3 um and about 10% at the
@@ -238,8 +239,9 @@ netlist with its SPEF.
 
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
 file with its source database and checksum in ``MANIFEST.txt``. Views are
-built, never committed. The views of release 1.0 were built by ``make
-signoff`` from a clean checkout of commit ``a5e0678`` (Run 018). They are
+built, never committed. The views of release 1.1 were built by ``make
+signoff`` from a clean checkout of commit ``18e607a`` (Run 027), and those
+of release 1.0 from commit ``a5e0678`` (Run 018). They are
 given in the following table.
 
 ========================================  ==========================================================  ==============================

@@ -506,7 +506,8 @@ full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 ``b285cf9``, and the outline with it: a core of 1,850.6 x 1,156.0 um
 (2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2). The
 layout of release 1.0 holds 290,297 um2 of standard cells in that outline
-(Run 018).
+(Run 018), and that of release 1.1 holds 294,226 um2, of which 3,844 um2
+are spare cells (Run 027).
 
 8.3 Macros
 ----------
@@ -820,7 +821,12 @@ IHP comparison         the bench's ``workload`` run on the routed sky130 netlist
                        fed from the same ports, every output but ``scan_out`` equal in
                        every cycle and all 1,024 height beats compared in each
 floorplan              utilization, keep-outs, pin sides and order, macro orientation and
-                       legality, supply pins, chains and routing layers of the placed design
+                       legality, supply pins, chains and routing layers of the placed design,
+                       and the spare groups: count and mix, fixed places clear of every
+                       blockage and halo, inputs on their own tie net, outputs open, none
+                       on a chain or clock
+ECO stage              a metal-only change stops when a cell moves or is added, and names
+                       the net where the router mended an antenna violation with new cells
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
                        lead on the capture registers, at most 0.5 ns at ss and ff
 memory gates           the gate area behind each SRAM input in the kit's transistor netlist
@@ -833,7 +839,8 @@ supply current         every segment and via of the supply grid, from the sign-o
 
 Each of these checks is seen to fail on a bad input of its own, planted by
 the sign-off command in a copy of the project (Run 017; the memory gate
-check, Run 024). The supply current check is seen to fail in every ``make
+check, Run 024; the spare groups and the ECO stage, Run 026 and Run 027).
+The supply current check is seen to fail in every ``make
 test``, on a case with a via over its limit. The bench's hold on
 STATUS.RUNNING through fillers is planted the same way: RUNNING taken from
 the line state alone fails ``framing`` (Run 022). The IHP comparison

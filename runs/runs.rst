@@ -37,3 +37,6 @@ are given in the following table, one row a run, in order.
    "022", "bench holds STATUS.RUNNING through fillers; make signoff and release run at 71ea2e3, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "023", "the kit's density rules in DRC; make signoff and release run at d9b75d4, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
    "024", "memory gate and supply current checks; make signoff and release run at 2e506a0, PASS, figures equal to Run 018", "+0.338", "0", "+0.097", "0", "0", "1,815,998"
+   "025", "spare cells: 32 groups, routed layout (the flow's figures); channel mouths over five placement draws", "+0.398", "0", "+0.094", "0", "0", "1,819,926"
+   "026", "trial metal-only ECO, whole sign-off of the variant at 27befc7, FAIL on the record alone (no row yet)", "+0.388", "0", "+0.096", "0", "0", "1,819,926"
+   "027", "release 1.1: make signoff with --record and release run at 18e607a, PASS, ECO variant PASS", "+0.388", "0", "+0.096", "0", "0", "1,819,926"
