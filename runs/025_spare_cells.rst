@@ -32,9 +32,13 @@ at most 9.2 um (1,097 um in all, against 44 um in release 1.0)::
           64 inv_2, 32 mux2_2, 64 nand2_2, 64 nor2_2, 32 o21ai_2, 32 xor2_2), 800 tie loads, fixed,
           0.7 um beyond the keep-outs of 11 blockages and 8 memories, none on a chain or clock
 
-The layouts compare as given in the following table, from the flow's own
-reports. Every group has one tie cell, so the tie repair's 81 tie cells
-stand as in release 1.0.
+Every group holds the same 14 spares and one tie cell, which drives its 25
+tied inputs, so the tie repair's 81 tie cells stand as in release 1.0. The
+groups' places are listed in the Integration Notes, Section 7.1, and drawn
+in ``doc/spares.png`` (``make layout-picture``). Once the faults of
+Section 3 were mended, the sign-off reported nothing on the spares (Run
+027), so no ``[[allow]]`` entry names them. The layouts compare as given
+in the following table, from the flow's own reports.
 
 ===================================================  ================  ================
 Figure                                               Release 1.0       Release 1.1
