@@ -18,15 +18,42 @@ module psp_sram_two_port (
 
     logic        write_issue;
     logic        read_issue;
+    logic        port0_enable;
+    logic        port1_enable;
+    logic        port0_clk;
+    logic        port1_clk;
     logic [31:0] macro_read_data;
     logic [31:0] port_a_read_data;
 
     assign write_issue = write_enable & advance;
     assign read_issue  = read_enable & advance;
 
+    // Each macro clock pin has its own gate, open on exactly the edges that
+    // carry an access of its port. The enable is the port's issue for the
+    // coming edge, the signal that also drives its chip select. The capture
+    // and hold registers stay on the ungated clock, since the edge that
+    // captures a read usually carries no access of its own. No macro is on a
+    // scan chain, so shift needs no memory clock and the test enable is low.
+    assign port0_enable = write_issue;
+    assign port1_enable = read_issue;
+
+    psp_clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (port0_enable),
+        .test_enable (1'b0),
+        .gated_clk   (port0_clk)
+    );
+
+    psp_clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_enable),
+        .test_enable (1'b0),
+        .gated_clk   (port1_clk)
+    );
+
     // Port A writes, port B reads; built-in self-test held off
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (port0_clk),
         .A_MEN       (write_issue),
         .A_WEN       (write_issue),
         .A_REN       (1'b0),
@@ -43,7 +70,7 @@ module psp_sram_two_port (
         .A_BIST_ADDR (8'd0),
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
-        .B_CLK       (clk),
+        .B_CLK       (port1_clk),
         .B_MEN       (read_issue),
         .B_WEN       (1'b0),
         .B_REN       (read_issue),
@@ -77,5 +104,27 @@ module psp_sram_two_port (
         @(posedge clk) disable iff (!rst_n)
         !(write_issue && read_issue && write_address == read_address)
     ) else $error("read and write meet on address %0d", read_address);
+
+    // Clock gating rules: a port that is issued at an edge has its gate
+    // open, and a port that is not has it closed
+    port0_gate_open : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        write_issue |-> port0_enable
+    ) else $error("write issued with the port 0 clock gate closed");
+
+    port1_gate_open : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        read_issue |-> port1_enable
+    ) else $error("read issued with the port 1 clock gate closed");
+
+    port0_gate_closed : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        port0_enable |-> write_issue
+    ) else $error("port 0 clock gate open without a write");
+
+    port1_gate_closed : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        port1_enable |-> read_issue
+    ) else $error("port 1 clock gate open without a read");
 
 endmodule

@@ -18,21 +18,48 @@ module psp_sram_two_port (
 
     logic        write_issue;
     logic        read_issue;
+    logic        port0_enable;
+    logic        port1_enable;
+    logic        port0_clk;
+    logic        port1_clk;
     logic [31:0] macro_read_data;
     logic [31:0] port0_read_data;
 
     assign write_issue = write_enable & advance;
     assign read_issue  = read_enable & advance;
 
+    // Each macro clock pin has its own gate, open on exactly the edges that
+    // carry an access of its port. The enable is the port's issue for the
+    // coming edge, the signal that also drives its chip select. The capture
+    // and hold registers stay on the ungated clock, since the edge that
+    // captures a read usually carries no access of its own. No macro is on a
+    // scan chain, so shift needs no memory clock and the test enable is low.
+    assign port0_enable = write_issue;
+    assign port1_enable = read_issue;
+
+    psp_clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (port0_enable),
+        .test_enable (1'b0),
+        .gated_clk   (port0_clk)
+    );
+
+    psp_clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_enable),
+        .test_enable (1'b0),
+        .gated_clk   (port1_clk)
+    );
+
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~write_issue),
         .web0   (1'b0),
         .wmask0 (write_mask),
         .addr0  (write_address),
         .din0   (write_data),
         .dout0  (port0_read_data),
-        .clk1   (clk),
+        .clk1   (port1_clk),
         .csb1   (~read_issue),
         .addr1  (read_address),
         .dout1  (macro_read_data)
@@ -53,5 +80,27 @@ module psp_sram_two_port (
         @(posedge clk) disable iff (!rst_n)
         !(write_issue && read_issue && write_address == read_address)
     ) else $error("read and write meet on address %0d", read_address);
+
+    // Clock gating rules: a port that is issued at an edge has its gate
+    // open, and a port that is not has it closed
+    port0_gate_open : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        write_issue |-> port0_enable
+    ) else $error("write issued with the port 0 clock gate closed");
+
+    port1_gate_open : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        read_issue |-> port1_enable
+    ) else $error("read issued with the port 1 clock gate closed");
+
+    port0_gate_closed : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        port0_enable |-> write_issue
+    ) else $error("port 0 clock gate open without a write");
+
+    port1_gate_closed : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        port1_enable |-> read_issue
+    ) else $error("port 1 clock gate open without a read");
 
 endmodule
