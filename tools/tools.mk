@@ -172,6 +172,8 @@ sim: $(SIM_SOURCES) $(SIM_DESIGN)
 	        passed=$$((passed + 1)); echo "PASS  $$plusargs"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL  $$plusargs ($(SIM_DIR)/run$$run.log)"; \
+	        { grep -m 2 "^ERROR: rtl/" $(SIM_DIR)/run$$run.log; \
+	          grep -m 3 "^ERROR\|^FATAL\|BENCH FAIL" $(SIM_DIR)/run$$run.log; } | sed 's/^/      /'; \
 	    fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	echo "sim: $$passed passed, $$failed failed"; \
