@@ -30,7 +30,8 @@ proc clock_sinks {clock} {
 
 # Buffers and delay cells, clock gates, and the least and most cells from
 # the port to a register or memory, walked through the clock network. Antenna
-# diodes on its nets are left out.
+# diodes on its nets, and the router's antenna loads, whose outputs are open,
+# are left out.
 proc clock_network {clock} {
     set block  [ord::get_db_block]
     set port   [get_full_name [get_property [get_clocks $clock] sources]]
@@ -51,7 +52,15 @@ proc clock_network {clock} {
                 continue
             }
             set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            set outputs {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend outputs [$output getNet]
+                }
+            }
             if {$cell eq ""} {
+                continue
+            } elseif {[llength $outputs] == 0 && ![get_property $cell is_sequential]} {
                 continue
             } elseif {[get_property $cell is_clock_gate]} {
                 incr gates
@@ -63,10 +72,8 @@ proc clock_network {clock} {
                 }
                 continue
             }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend stack [list [$output getNet] [expr {$depth + 1}]]
-                }
+            foreach net $outputs {
+                lappend stack [list $net [expr {$depth + 1}]]
             }
         }
     }

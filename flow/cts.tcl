@@ -189,16 +189,63 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# A gate whose registers spread wider than deep_gate_span needs a deep tree
-# of its own, so it hangs on the root net where that runs along the band,
-# below the mean place of its registers. The others stand at the mean place
-# of their registers.
-set arm_y      [expr {([$core yMin] + $band_top) / 2}]
-set gates      {}
-set deep_gates {}
+# A gate whose one sink is a memory clock pin stands beside that pin. A gate
+# whose registers spread wider than deep_gate_span needs a deep tree of its
+# own, so it hangs on the root net where that runs along the band, below the
+# mean place of its registers. The others stand at the mean place of their
+# registers.
+proc memory_pin {gate} {
+    set sinks [loads [output_net $gate]]
+    if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        return [lindex $sinks 0]
+    }
+    return ""
+}
+
+# A memory gate takes the row and site just outside the halo at its pin and
+# is fixed there, so that legalization moves its neighbours rather than the
+# gate. Left to the legalizer, one gate in a crowded channel ended 46 um from
+# its pin.
+proc place_beside {inst x y} {
+    global block
+    set width [[$inst getMaster] getWidth]
+    lassign [legal_spot $x $y] spot_x spot_y
+    if {$spot_x < $x} {
+        set spot_x [expr {$spot_x - $width}]
+    }
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$spot_x < [$box xMin] || $spot_x + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] + [$box yMax] - 2 * $spot_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    set row   [lindex $best 1]
+    set box   [$row getBBox]
+    set pitch [$row getSpacing]
+    set site_x [expr {[$box xMin] + round(double($spot_x - [$box xMin]) / $pitch) * $pitch}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $site_x [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+set arm_y        [expr {([$core yMin] + $band_top) / 2}]
+set gates        {}
+set deep_gates   {}
+set memory_gates [dict create]
 foreach iterm [loads $root_net] {
     set inst [$iterm getInst]
     if {![lib_property $inst is_clock_gate]} {
+        continue
+    }
+    set pin [memory_pin $inst]
+    if {$pin ne ""} {
+        dict set memory_gates $inst $pin
+        place_beside $inst {*}[centre [$pin getBBox]]
         continue
     }
     set places [lmap sink [loads [output_net $inst]] {centre [[$sink getInst] getBBox]}]
@@ -220,7 +267,8 @@ foreach iterm [loads $root_net] {
     }
     $inst setLocation {*}[legal_spot $x $y]
 }
-puts "clock gates beside their registers: [llength $gates], on the root net: [llength $deep_gates]"
+puts "clock gates beside their registers: [llength $gates], on the root net: [llength $deep_gates],\
+      beside memory clock pins: [dict size $memory_gates]"
 
 # ------------------------------------------------------------------------------
 # Taps, arms and root
@@ -303,20 +351,26 @@ foreach iterm [loads $root_net] {
     }
     set inst [$iterm getInst]
     lassign [centre [$inst getBBox]] x y
+    set memory ""
     if {[[$inst getMaster] isBlock]} {
-        set gate [capture_gate $inst]
-        if {$gate eq ""} {
-            error "no clock gate found for the capture registers of [$inst getName]"
-        }
-        dict set capture_gates $inst $gate
+        set memory $inst
         lassign [centre [$iterm getBBox]] x y
+    } elseif {[dict exists $memory_gates $inst]} {
+        set memory [[dict get $memory_gates $inst] getInst]
+    }
+    if {$memory ne ""} {
+        set gate [capture_gate $memory]
+        if {$gate eq ""} {
+            error "no clock gate found for the capture registers of [$memory getName]"
+        }
+        dict set capture_gates $memory $gate
         lassign [centre [$gate getBBox]] gate_x gate_y
         if {[nearest_channel $x] == [nearest_channel $gate_x]} {
             set x $gate_x
             set y $gate_y
         }
     }
-    if {[[$inst getMaster] isBlock] || [lib_property $inst is_clock_gate]} {
+    if {$memory ne "" || [lib_property $inst is_clock_gate]} {
         dict lappend tap_loads [tap_of $x $y] [list $iterm $x $y]
     } else {
         dict lappend tap_registers [tap_of $x $y] $iterm
@@ -420,12 +474,14 @@ detailed_placement
 
 # Every net behind a clock gate needs listing, or it gets no tree. The other
 # clocks get their gated trees first, so that the trees from their ports are
-# balanced against them.
+# balanced against them. A memory gate drives its one pin directly and is
+# left off the list.
 proc gated_nets {net} {
+    global memory_gates
     set nets {}
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        if {[lib_property $inst is_clock_gate]} {
+        if {[lib_property $inst is_clock_gate] && ![dict exists $memory_gates $inst]} {
             set gated [output_net $inst]
             lappend nets $gated {*}[gated_nets $gated]
         }
@@ -506,11 +562,16 @@ proc arrival {iterms} {
 
 # Each gate and group is a unit timed at the mean of its registers, and each
 # memory clock pin is a unit aimed memory_clock_lead before the mean of the
-# memory's capture registers. Each arm and tap is a site whose delay all the
-# units behind it share.
-proc add_unit {name kind pins registers below} {
+# memory's capture registers. A memory pin behind its own gate is timed at
+# the pin and padded ahead of the gate. Each arm and tap is a site whose
+# delay all the units behind it share.
+proc add_unit {name kind pins registers below {timed ""}} {
     global units
-    dict set units $name [dict create kind $kind pins $pins registers $registers below $below pad ""]
+    if {$timed eq ""} {
+        set timed $pins
+    }
+    dict set units $name [dict create kind $kind pins $pins timed $timed registers $registers \
+                              below $below pad ""]
 }
 
 set units [dict create]
@@ -527,6 +588,10 @@ foreach arm [dict values $arms] {
             if {[[$inst getMaster] isBlock]} {
                 add_unit [$inst getName]/[[$iterm getMTerm] getName] memory [list $iterm] \
                     [tree_registers [output_net [dict get $capture_gates $inst]]] {}
+            } elseif {[dict exists $memory_gates $inst]} {
+                set pin [dict get $memory_gates $inst]
+                add_unit [[$pin getInst] getName]/[[$pin getMTerm] getName] memory [list $iterm] \
+                    [tree_registers [output_net [dict get $capture_gates [$pin getInst]]]] {} [list $pin]
             } else {
                 add_unit [$inst getName] tree [list $iterm] [tree_registers [output_net $inst]] {}
                 lappend behind_tap [$inst getName]
@@ -548,7 +613,7 @@ proc shortfalls {target} {
             dict set short $unit [expr {$target - [arrival [dict get $fields registers]]}]
         } elseif {$kind eq "memory"} {
             dict set short $unit [expr {[arrival [dict get $fields registers]] - $memory_clock_lead
-                                        - [arrival [dict get $fields pins]]}]
+                                        - [arrival [dict get $fields timed]]}]
         }
     }
     dict for {unit fields} $units {
