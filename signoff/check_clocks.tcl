@@ -24,9 +24,9 @@ set rc_rules    $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # ------------------------------------------------------------------------------
 
 set corners {
-    ss_100C_1v60 {lib sky130_fd_sc_hd__ss_100C_1v60.lib rc max lead 1}
-    tt_025C_1v80 {lib sky130_fd_sc_hd__tt_025C_1v80.lib rc nom lead 0}
-    ff_n40C_1v95 {lib sky130_fd_sc_hd__ff_n40C_1v95.lib rc min lead 1}
+    ss_100C_1v60 {lib sky130_fd_sc_hd__ss_100C_1v60.lib rc max lead 1 least 1}
+    tt_025C_1v80 {lib sky130_fd_sc_hd__tt_025C_1v80.lib rc nom lead 0 least 0}
+    ff_n40C_1v95 {lib sky130_fd_sc_hd__ff_n40C_1v95.lib rc min lead 1 least 0}
 }
 set modes {
     func  constraints/func.sdc
@@ -38,6 +38,15 @@ set clocks {pix_clk pclk}
 # this much at ss and ff. More would run into the macro's output hold of 1 ns
 # after the rising edge, which its timing view does not check.
 set lead_max 0.5
+
+# The tree aims every memory clock pin 0.25 ns ahead of its capture
+# registers at ss, for the half-period reads. A pin behind its own clock gate
+# that comes out at less than lead_min has lost that aim.
+set lead_min 0.15
+
+# Every memory clock pin is driven by a clock gate of its own, which stands
+# beside the pin
+set gate_distance_max 20.0
 
 # ------------------------------------------------------------------------------
 # Measurement in one session of a corner and a mode
@@ -53,6 +62,31 @@ proc clock_arrival {pin clock} {
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Driver of a memory clock pin: its name, whether it is a clock gate, the
+# loads on its net and its distance from the pin in um
+proc pin_gate {memory port} {
+    set block [ord::get_db_block]
+    set pin   [[$block findInst $memory] findITerm $port]
+    set net   [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return [list "-" 0 [llength [$net getITerms]] 0.0]
+    }
+    set cell  [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+    set gated [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [$driver getBBox]
+    set shape [$pin getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$shape xMin] - [$shape xMax]) / 2.0)
+                         + abs(([$box yMin] + [$box yMax] - [$shape yMin] - [$shape yMax]) / 2.0)) / $dbu}]
+    return [list [$driver getName] $gated [expr {[llength [$net getITerms]] - 1}] $distance]
 }
 
 proc measure {corner mode} {
@@ -122,6 +156,7 @@ proc measure {corner mode} {
             }
             incr clocked
             lappend rows [list memory $name/$port $time [mean $capture_times]]
+            lappend rows [list gate $name/$port {*}[pin_gate $name $port]]
         }
         if {$clocked == 0} {
             error "pix_clk reaches no clock pin of $name"
@@ -189,11 +224,15 @@ dict for {corner by_mode} $table {
 # to the table
 set leads [open $out_dir/memory_leads.txt w]
 puts ""
+set least_rows  {}
+set short_leads {}
 puts [format "%-14s %-6s %-32s %9s %9s %6s" corner mode "largest lead at" "lead, ns" "limit, ns" result]
 dict for {corner by_mode} $table {
-    set judged [dict get $corners $corner lead]
+    set judged       [dict get $corners $corner lead]
+    set judged_least [dict get $corners $corner least]
     dict for {mode rows} $by_mode {
         set worst ""
+        set least ""
         foreach row $rows {
             if {[lindex $row 0] ne "memory"} {
                 continue
@@ -204,6 +243,14 @@ dict for {corner by_mode} $table {
                 $corner $mode $pin $time $capture_mean $lead]
             if {$worst eq "" || $lead > [lindex $worst 1]} {
                 set worst [list $pin $lead]
+            }
+            if {$least eq "" || $lead < [lindex $least 1]} {
+                set least [list $pin $lead]
+            }
+            if {$judged_least && $lead < $lead_min} {
+                lappend short_leads [format "memory clock lead under %.2f ns at %s in %s: %s %.3f ns" \
+                    $lead_min $corner $mode $pin $lead]
+                incr failures
             }
         }
         lassign $worst pin lead
@@ -217,13 +264,49 @@ dict for {corner by_mode} $table {
             }
         }
         puts [format "%-14s %-6s %-32s %9.3f %9s %6s" $corner $mode $pin $lead $limit $result]
+        lassign $least pin lead
+        set limit  "-"
+        set result "-"
+        if {$judged_least} {
+            set limit  [format %.2f $lead_min]
+            set result [expr {$lead >= $lead_min ? "pass" : "FAIL"}]
+        }
+        lappend least_rows [format "%-14s %-6s %-32s %9.3f %9s %6s" $corner $mode $pin $lead $limit $result]
     }
 }
 close $leads
+
+puts ""
+puts [format "%-14s %-6s %-32s %9s %9s %6s" corner mode "smallest lead at" "lead, ns" "bound, ns" result]
+foreach row $least_rows {
+    puts $row
+}
+if {[llength $short_leads] > 0} {
+    puts ""
+    puts [join $short_leads \n]
+}
+
+# Gates of the memory clock pins, from the slow corner's functional session
+puts ""
+puts [format "%-32s %-40s %6s %6s %6s" "memory clock pin" "driven by" loads "um" result]
+set gate_rows [lsearch -all -inline -index 0 [dict get $table ss_100C_1v60 func] gate]
+if {[llength $gate_rows] == 0} {
+    puts "FAIL clocks: no memory clock pin found"
+    incr failures
+}
+foreach row $gate_rows {
+    lassign $row kind pin driver gated count distance
+    set result [expr {$gated && $count == 1 && $distance <= $gate_distance_max ? "pass" : "FAIL"}]
+    if {$result eq "FAIL"} {
+        incr failures
+    }
+    puts [format "%-32s %-40s %6d %6.1f %6s" $pin $driver $count $distance $result]
+}
 
 if {$failures > 0} {
     puts "FAIL clocks: $failures items missed or did not run"
     exit 1
 }
-puts "PASS clocks: memory clock lead within $lead_max ns at ss and ff in every mode"
+puts "PASS clocks: memory clock lead within $lead_max ns at ss and ff, and at least $lead_min ns at ss,\
+      in every mode, and every memory clock pin behind its own gate within $gate_distance_max um"
 exit 0

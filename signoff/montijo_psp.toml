@@ -80,3 +80,22 @@ build   = "cp tests/cases/eco_long_net.changes eco/id_revision.changes"
 command = "make -o build/flow/final.odb eco-metal"
 says    = "antenna violation on"
 needs   = ["build/flow/final.odb"]
+
+[[fault]]
+name    = "memory_gate_enable_late"
+patch   = "tests/cases/memory_gate_enable_late.patch"
+command = "make sim"
+says    = "read issued with the port 1 clock gate closed"
+
+[[fault]]
+name    = "read_meets_write"
+patch   = "tests/cases/read_meets_write.patch"
+command = "make sim"
+says    = "read and write meet on address"
+
+[[fault]]
+name    = "memory_clock_lead_lost"
+patch   = "tests/cases/memory_clock_lead_lost.patch"
+command = "make check-clocks"
+says    = "memory clock lead under 0.15 ns at ss_100C_1v60"
+needs   = ["build/flow/7_detail_place.odb", "build/flow/7_detail_place.def"]
