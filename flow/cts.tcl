@@ -189,8 +189,8 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# A gate whose one sink is a memory clock pin stands beside that pin. A gate
-# whose registers spread wider than deep_gate_span needs a deep tree of its
+# A gate whose one sink is a memory clock pin stays beside that pin, where
+# the floorplan fixed it. A gate whose registers spread wider than deep_gate_span needs a deep tree of its
 # own, so it hangs on the root net where that runs along the band, below the
 # mean place of its registers. The others stand at the mean place of their
 # registers.
@@ -200,37 +200,6 @@ proc memory_pin {gate} {
         return [lindex $sinks 0]
     }
     return ""
-}
-
-# A memory gate takes the row and site just outside the halo at its pin and
-# is fixed there, so that legalization moves its neighbours rather than the
-# gate. Left to the legalizer, one gate in a crowded channel ended 46 um from
-# its pin.
-proc place_beside {inst x y} {
-    global block
-    set width [[$inst getMaster] getWidth]
-    lassign [legal_spot $x $y] spot_x spot_y
-    if {$spot_x < $x} {
-        set spot_x [expr {$spot_x - $width}]
-    }
-    set best ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$spot_x < [$box xMin] || $spot_x + $width > [$box xMax]} {
-            continue
-        }
-        set distance [expr {abs([$box yMin] + [$box yMax] - 2 * $spot_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $row]
-        }
-    }
-    set row   [lindex $best 1]
-    set box   [$row getBBox]
-    set pitch [$row getSpacing]
-    set site_x [expr {[$box xMin] + round(double($spot_x - [$box xMin]) / $pitch) * $pitch}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $site_x [$box yMin]
-    $inst setPlacementStatus FIRM
 }
 
 set arm_y        [expr {([$core yMin] + $band_top) / 2}]
@@ -245,7 +214,6 @@ foreach iterm [loads $root_net] {
     set pin [memory_pin $inst]
     if {$pin ne ""} {
         dict set memory_gates $inst $pin
-        place_beside $inst {*}[centre [$pin getBBox]]
         continue
     }
     set places [lmap sink [loads [output_net $inst]] {centre [[$sink getInst] getBBox]}]

@@ -203,6 +203,95 @@ tapcell \
     -row_min_width  $row_min_width
 
 # ------------------------------------------------------------------------------
+# Memory clock gates
+# ------------------------------------------------------------------------------
+
+# A clock gate whose one sink is a memory clock pin is fixed in the row at
+# the pin, just outside the halo, before placement. Placed later, by the
+# tree, it left its enable logic where the placer had put the gate and drew
+# that net across the channel mouth.
+set gate_clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+set memory_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match *dlclkp* [$master getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach sink [[$iterm getNet] getITerms] {
+                if {$sink ne $iterm} {
+                    lappend sinks $sink
+                }
+            }
+        }
+    }
+    if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set pin    [lindex $sinks 0]
+    set memory [[$pin getInst] getBBox]
+    set shape  [$pin getBBox]
+    set pin_y  [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set width  [$master getWidth]
+    set west   [expr {[$shape xMin] + [$shape xMax] < [$memory xMin] + [$memory xMax]}]
+
+    # Row nearest the pin, then the first free sites outward from the halo
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        set edge_x [expr {$west ? [$memory xMin] - $gate_clearance : [$memory xMax] + $gate_clearance}]
+        if {$edge_x < [$box xMin] || $edge_x > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] + [$box yMax] - 2 * $pin_y)}]
+        if {$row eq "" || $distance < [lindex $row 0]} {
+            set row [list $distance $candidate]
+        }
+    }
+    if {$row eq ""} {
+        error "no row beside the clock pin of [[$pin getInst] getName]"
+    }
+    set row   [lindex $row 1]
+    set box   [$row getBBox]
+    set pitch [$row getSpacing]
+    set taken {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && ![[$other getMaster] isBlock] && [$other_box yMin] == [$box yMin]} {
+            lappend taken [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    for {set step 0} {$step < 40} {incr step} {
+        if {$west} {
+            set x [expr {[$memory xMin] - $gate_clearance - $width - $step * $pitch}]
+            set x [expr {[$box xMin] + (($x - [$box xMin]) / $pitch) * $pitch}]
+        } else {
+            set x [expr {[$memory xMax] + $gate_clearance + $step * $pitch}]
+            set x [expr {[$box xMin] + (($x - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+        }
+        set free 1
+        foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            break
+        }
+    }
+    if {!$free} {
+        error "no free sites beside the clock pin of [[$pin getInst] getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr memory_gates
+}
+puts "memory clock gates fixed beside their pins: $memory_gates"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

@@ -254,40 +254,53 @@ set core       [$block getCoreArea]
 set report     [open $reports_dir/spares.txt w]
 puts $report [format "%-16s %5s %9s %9s %9s %9s %7s %7s" group regs target_x target_y x y "far um" "cover"]
 
+# A unit whose registers stand among keep-outs may find no place within the
+# radius, as lane 1's unwrapper did on one placement draw, so the search is
+# widened once to twice the radius and the report shows the distance.
 set groups {}
 foreach target $targets {
     lassign $target group target_x target_y registers
     set best {}
-    foreach row_y $row_bottoms {
-        if {abs($row_y - $target_y) > $radius_dbu} {
-            continue
+    foreach radius [list $spare_radius [expr {2 * $spare_radius}]] {
+        if {$best ne ""} {
+            break
         }
-        set x_low [expr {max([$core xMin], $target_x - $radius_dbu)}]
-        set x_low [expr {[$core xMin] + (($x_low - [$core xMin]) / $site_dbu) * $site_dbu}]
-        for {set x $x_low} {$x <= $target_x + $radius_dbu} {incr x $step_dbu} {
-            set sites [group_sites $x $row_y]
-            if {$sites eq ""} {
+        set radius_dbu [expr {round($radius * $dbu)}]
+        foreach row_y $row_bottoms {
+            if {abs($row_y - $target_y) > $radius_dbu} {
                 continue
             }
-            set box [sites_box $sites]
-            if {[in_keepout {*}$box]} {
-                continue
-            }
-            set centre_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-            set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-            set distance [microns [expr {hypot($centre_x - $target_x, $centre_y - $target_y)}]]
-            if {$distance > $spare_radius} {
-                continue
-            }
-            set cover [covered $sites]
-            set score [expr {$distance + $spare_cover_weight * $cover}]
-            if {$best eq "" || $score < [lindex $best 0]} {
-                set best [list $score $sites $distance $cover $box]
+            set x_low [expr {max([$core xMin], $target_x - $radius_dbu)}]
+            set x_low [expr {[$core xMin] + (($x_low - [$core xMin]) / $site_dbu) * $site_dbu}]
+            for {set x $x_low} {$x <= $target_x + $radius_dbu} {incr x $step_dbu} {
+                set sites [group_sites $x $row_y]
+                if {$sites eq ""} {
+                    continue
+                }
+                set box [sites_box $sites]
+                if {[in_keepout {*}$box]} {
+                    continue
+                }
+                set centre_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+                set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+                set distance [microns [expr {hypot($centre_x - $target_x, $centre_y - $target_y)}]]
+                if {$distance > $radius} {
+                    continue
+                }
+                set cover [covered $sites]
+                set score [expr {$distance + $spare_cover_weight * $cover}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $sites $distance $cover $box]
+                }
             }
         }
     }
     if {$best eq ""} {
-        error "spares: no place for group $group within $spare_radius um of its registers"
+        error "spares: no place for group $group within [expr {2 * $spare_radius}] um of its registers"
+    }
+    if {[lindex $best 2] > $spare_radius} {
+        puts "spares: group $group stands [format %.1f [lindex $best 2]] um from its registers,\
+              beyond the radius of $spare_radius um"
     }
     lassign $best score sites distance cover box
 
