@@ -189,8 +189,8 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# A gate whose one sink is a memory clock pin stays beside that pin, where
-# the floorplan fixed it. A gate whose registers spread wider than deep_gate_span needs a deep tree of its
+# A gate whose one sink is a memory clock pin stands beside that pin. A gate
+# whose registers spread wider than deep_gate_span needs a deep tree of its
 # own, so it hangs on the root net where that runs along the band, below the
 # mean place of its registers. The others stand at the mean place of their
 # registers.
@@ -200,6 +200,63 @@ proc memory_pin {gate} {
         return [lindex $sinks 0]
     }
     return ""
+}
+
+# A memory gate takes the row and site just outside the halo at its pin and
+# is fixed there, so that legalization moves its neighbours rather than the
+# gate. Left to the legalizer, one gate in a crowded channel ended 46 um from
+# its pin.
+proc place_beside {inst x y} {
+    global block
+    set width [[$inst getMaster] getWidth]
+    lassign [legal_spot $x $y] spot_x spot_y
+    if {$spot_x < $x} {
+        set spot_x [expr {$spot_x - $width}]
+    }
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$spot_x < [$box xMin] || $spot_x + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] + [$box yMax] - 2 * $spot_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    set row   [lindex $best 1]
+    set box   [$row getBBox]
+    set pitch [$row getSpacing]
+    set fixed {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isFixed] && [$other_box yMin] == [$box yMin] && ![[$other getMaster] isBlock]} {
+            lappend fixed [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+
+    # Tap cells, spares and other gates keep their sites, so the gate steps
+    # away from the halo until its sites are free of them
+    set outward [expr {$spot_x < $x ? -1 : 1}]
+    set site_x  [expr {[$box xMin] + round(double($spot_x - [$box xMin]) / $pitch) * $pitch}]
+    for {set step 0} {$step < 40} {incr step} {
+        set free 1
+        foreach span $fixed {
+            if {$site_x < [lindex $span 1] && $site_x + $width > [lindex $span 0]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            break
+        }
+        incr site_x [expr {$outward * $pitch}]
+    }
+    if {!$free} {
+        error "no free sites beside the clock pin for [$inst getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $site_x [$box yMin]
+    $inst setPlacementStatus FIRM
 }
 
 set arm_y        [expr {([$core yMin] + $band_top) / 2}]
@@ -214,6 +271,7 @@ foreach iterm [loads $root_net] {
     set pin [memory_pin $inst]
     if {$pin ne ""} {
         dict set memory_gates $inst $pin
+        place_beside $inst {*}[centre [$pin getBBox]]
         continue
     }
     set places [lmap sink [loads [output_net $inst]] {centre [[$sink getInst] getBBox]}]
