@@ -14,7 +14,9 @@ A second review of the plan added five cases. The plan was then fixed, and
 the Specification holds the fixed behaviour. The spare cells and the
 metal-only ECO stage of release 1.1 were reviewed in the same way before
 they were built, against the requirements, the release 1.0 project and the
-sign-off command's documentation.
+sign-off command's documentation. The memory clock gating of release 2.0 was
+reviewed in the same way before it was built, against the requirements, the
+whole plan and the release 1.1 project.
 
 2. Plan review
 ==============
@@ -110,7 +112,7 @@ Section 11.
      - Pass 0 of the first line reads the sums memory before any write.
      - minor
      - The sums memory is read only in steps 2 and 3, the weighted-sum
-       memory only in views 1 to 3 (Specification, Section 5).
+       memory only in views 1 to 3 (Specification, Section 5.1).
      - The memory model asserts that no never-written word is read, from
        the first beat after every reset, in every run.
    * - 10
@@ -276,3 +278,68 @@ the following table. The runs are recorded in ``runs/``.
      - Run 026: the trial's ``[frozen]`` check with its new contacts, and
        copies of the start layout with a changed met2 wire and a changed
        met5 strap.
+
+5. Release 2.0 review
+=====================
+
+The findings on the memory clock gating are given in the following table.
+The review also recomputed the expected power (1.94 clocked pin-cycles a
+cycle of 6 in each lane, about 6.0 mW of macro clock energy left and about
+58 mW for the block) and found it right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - With one gate in front of a wrapper that has a single clock, the
+       capture registers run on the gated clock. The phase memory's read of
+       beat 255 in pass 8v+7 is issued at one edge, but no access falls on
+       the next, so the gate stays closed and pixels 510 and 511 take the
+       phase of beat 254. Stalls never load the hold registers, and with the
+       test enable low the 528 capture and hold flip-flops get no shift
+       clock.
+     - serious
+     - The gates stand inside the wrappers and drive only ``clk0`` and
+       ``clk1`` of ``u_macro``. The issue, capture and hold registers stay
+       on the ungated ``pix_clk`` (Specification, Section 5.2).
+     - The unchanged bench on every run, on the RTL and on the netlists, and
+       the scan shift test through all eight chains.
+   * - 20
+     - The clock tree finds a memory only as a macro pin on a tap, so a gate
+       whose one sink is a macro clock pin is padded to the common target
+       like a register group. The lead comes out near 0 rather than
+       0.25 ns, and the clock check, which bounds the lead only from above,
+       still passes.
+     - serious
+     - The tree takes such a gate as the memory's unit, aims the pin 0.25 ns
+       ahead of the mean of its capture registers and pads ahead of the
+       gate. The clock check holds the lead to at least 0.15 ns at ss
+       (Specification, Section 8.6).
+     - The clock check on the layouts of Run 028 and Run 030, seen to fail
+       on a tree built without the lead (``memory_clock_lead_lost``,
+       Run 030).
+   * - 21
+     - A bench file bound to the memory wrappers attaches to nothing in the
+       flat synthesized and final netlists, the bench may not reach inside
+       the block, and a new bench file is a bench change.
+     - serious
+     - The wrapper RTL asserts on the ungated ``pix_clk`` that an issued
+       port has its gate open and a port without an access has it closed,
+       beside the existing assertion that a read and a write never meet.
+       The memory model's own meet check, which looks only when ``clk0`` is
+       already high at the edge of ``clk1``, is not relied on. In netlist
+       runs the bench's schedule check reports a closed gate as a missing
+       access (Specification, Section 5.3).
+     - Planted faults ``memory_gate_enable_late`` (a gate enable one cycle
+       late) and ``read_meets_write`` (a read that meets a write) each fail
+       the bench by the wrapper's assertions (Run 030).
+
+One minor note was not counted as a finding. The twelve gates can only add
+to ``clock_power_mw`` (about 0.05 mW), so its goal is 7.5 mW and not the
+7.2 mW of release 1.1 (Specification, Section 5.4).

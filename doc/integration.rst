@@ -83,8 +83,9 @@ Pin            Use                           ``func``     ``shift``
 ``pix_rst_n``  pixel reset, active low       any time     held high
 ``presetn``    APB reset, active low         any time     held high
 ``scan_en``    scan shift enable             held low     held high
-``test_mode``  clock gates open, resets      held low     held high
-               taken straight from the pins
+``test_mode``  register clock gates open,    held low     held high
+               resets taken straight from
+               the pins
 =============  ============================  ===========  ===========
 
 Each reset is asserted asynchronously and released through two flip-flops
@@ -93,23 +94,36 @@ clocks must run during it. Either reset may be applied alone, as the
 Interface, Section 5 describes. In ``shift`` the tester drives both clock
 pins, and chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``pclk``.
 
-The ``pix_clk`` tree starts at the pin in the middle of the south edge. The
-block's insertion delay, the mean clock arrival at its registers, is given
-in the following table from the release 1.1 sign-off (Run 027). The stripe
-fabric balances its own clock against these figures, and the port budgets of
-Section 5 count from the same mean arrival. The Liberty views of Section 6
-carry the latency and the checks at each pin.
+The ``pix_clk`` tree starts at the pin in the middle of the south edge.
+From release 2.0 every macro clock pin in use is driven by a clock gate of
+its own inside the block, which passes only the edges that carry an access
+of its port (Specification, Section 5.2). The chip sees no new port, pin or
+clock, and ``test_mode`` does not open these gates.
 
-==============  ===============  ===============  ================
-Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk`` skew
-==============  ===============  ===============  ================
-ss_100C_1v60    2.813            1.085            0.345 ns
-tt_025C_1v80    1.545            0.604
-ff_n40C_1v95    1.016            0.405
-==============  ===============  ===============  ================
+The block's insertion delay, the mean clock arrival at its registers, is
+given in the following table from the release 2.0 sign-off (Run 030), with
+release 1.1 (Run 027) beside it. The stripe fabric balances its own clock
+against these figures, and the port budgets of Section 5 count from the
+same mean arrival. The Liberty views of Section 6 carry the latency and the
+checks at each pin.
 
-The registers at the ports sit within 0.186 ns of the mean at ss, and the
-clock slew at every register is at most 115.2 ps at tt.
+==============  ===============  ===============  ===============  ===============
+Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk``, ns  ``pclk``, ns
+                release 2.0      release 2.0      release 1.1      release 1.1
+==============  ===============  ===============  ===============  ===============
+ss_100C_1v60    3.067            1.177            2.813            1.085
+tt_025C_1v80    1.686            0.651            1.545            0.604
+ff_n40C_1v95    1.111            0.436            1.016            0.405
+==============  ===============  ===============  ===============  ===============
+
+In release 2.0 the ``pix_clk`` skew over all registers is 0.340 ns at ss
+(0.345 ns in release 1.1), the registers at the ports sit within 0.138 ns
+of the mean at ss (0.186 ns), and the clock slew at every register is at
+most 111.1 ps at tt (115.2 ps). The insertion delay rose by 0.25 ns at ss
+with the tree's balance target, which its latest unit sets (2.714 to
+2.991 ns). On the placement of release 2.0 the registers behind two of lane
+0's unwrapper gates spread over more than 800 um, so those gates get deep
+trees of their own from the root (Run 028).
 
 3.1 Scan chains
 ---------------
@@ -163,36 +177,72 @@ edge.
 ----------
 
 The supply is 1.80 V nominal (1.60 V at the slow corner, 1.95 V at the fast
-one). The power budget at the typical corner is given in the following
-table.
+one). The block's power figure has two parts. Liberty gives the power of
+the cells and the macros at the workload's activity, and the specification's
+limits add a fixed 4 mW for each macro (32.0 mW). The power at the typical
+corner is given in the following table.
 
-====================  ===========  ==========================================
-Part                  Power        Basis
-====================  ===========  ==========================================
-SRAM macros           50.5 mW      the typical view's power at the workload's
-                                   activity, an estimate
-Clock network         7.2 mW       sign-off power run
-Other logic           12.6 mW      sign-off power run
-Block                 70.3 mW      about 39 mA at 1.80 V, an estimate
-====================  ===========  ==========================================
+===============================  =============  ==============  ==============================================
+Part                             1.1 (Run 027)  2.0 (Run 030)   Basis
+===============================  =============  ==============  ==============================================
+SRAM macros                      18.5 mW        6.0 mW          Liberty, the typical view
+Clock network                    7.2 mW         7.2 mW          Liberty, clock buffers, delay cells, clock gates
+Other logic                      12.6 mW        12.7 mW         Liberty, flip-flops and combinational cells
+Cells and macros                 38.3 mW        26.0 mW         sum of the three parts above
+Macro allowance                  32.0 mW        32.0 mW         4 mW for each of the 8 macros, from the limits
+Block                            70.3 mW        58.0 mW         Liberty and the allowance, an estimate
+===============================  =============  ==============  ==============================================
+
+In release 2.0 the Liberty share of 26.0 mW is 18.3 mW of internal power,
+7.6 mW of switching power and 0.1 mW of leakage, and its other logic is
+8.7 mW of flip-flops and 4.0 mW of combinational cells. The block draws
+about 32 mA at 1.80 V. In release 1.1 the Liberty share of 38.3 mW was
+30.7 mW of internal power, 7.5 mW of switching power and 0.1 mW of leakage,
+with 8.6 mW of flip-flops and 4.0 mW of combinational cells, and the block
+drew about 39 mA.
+
+The sign-off reports the macros' Liberty power and the allowance together as
+its macro figure (50.5 mW in release 1.1). That figure already holds the
+4 mW a macro, which must not be added to it again.
+
+Nearly all of the macros' Liberty power is clock energy, which the typical
+view charges on every edge of a macro clock pin, whatever the chip select
+is. In release 1.1 the twelve clock pins in use were clocked in every cycle
+and took 18.4 mW of the 18.5 mW. From release 2.0 each pin is clocked only
+on the edges that carry an access, and the expected saving is derived in the
+Specification, Section 5.4. The Liberty power of each memory, without the
+allowance, is given in the following table.
+
+=====================  ==========  =============  ==================
+Memory                 Clock pins  1.1 (Run 027)  2.0 (Run 030)
+=====================  ==========  =============  ==================
+``u_lane0.u_sc_mem``   2           3.085 mW       1.922 mW
+``u_lane0.u_pm_mem``   1           1.546 mW       0.393 mW
+``u_lane0.u_cf_mem``   1           1.546 mW       0.392 mW
+``u_lane0.u_wh_mem``   2           3.079 mW       0.297 mW
+``u_lane1.u_sc_mem``   2           3.086 mW       1.924 mW
+``u_lane1.u_pm_mem``   1           1.546 mW       0.393 mW
+``u_lane1.u_cf_mem``   1           1.546 mW       0.393 mW
+``u_lane1.u_wh_mem``   2           3.079 mW       0.297 mW
+all eight              12          18.513 mW      6.011 mW
+=====================  ==========  =============  ==================
 
 The figures come from the sign-off power run at tt on the sustained
-workload's activity (Run 027), with parasitics from the routed layout. The
-activity comes from a simulation without cell delays, so glitch power is
-left out, and the SRAM figure rests on the typical-only view.
+workload's activity, with parasitics from the routed layout. The activity
+comes from a simulation without cell delays, so glitch power is left out,
+and the SRAM figures rest on the typical-only view.
 
 The specification allows a static IR drop of 3% of the supply on each rail,
 at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
 block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
 block's sign-off holds it to that share. Its own drop, from the met5 straps
-to the cells, is 0.014% (0.25 mV) on VGND and 0.017% (0.31 mV) on VPWR
-(Run 027), an
-estimate on the SRAM view.
+to the cells, is 0.014% (0.25 mV) on VGND and 0.017% (0.31 mV) on VPWR in
+release 1.1 (Run 027), an estimate on the SRAM view.
 
 At the same power, every segment and via of the grid below met5 carries at
 most 71.4% of its average current limit in the technology LEF, with wires
-taken at their layer's minimum width and vias as a single cut (``make
-check-supply-current``, Run 027, as in Run 024). The worst is the via4 from a memory's
+taken at their layer's minimum width and vias as a single cut, in release
+1.1 (``make check-supply-current``, Run 027, as in Run 024). The worst is the via4 from a memory's
 ring stripe to its met5 strap, at 1.78 mA against 2.49 mA a cut; the real
 vias there have several cuts. The worst met4 segment carries 1.08 mA,
 53% of the limit at the minimum width of 0.3 um and about 10% at the
@@ -297,45 +347,49 @@ is open. A cell is named ``spare_<group>_<name>``, with the names
 ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``dfrtp``, ``diode_a``,
 ``diode_b`` and ``tie``. The groups stand beside the registers that a fix
 would touch (Specification, Section 8.7). Their places in the layout of
-release 1.1 are given in the following table, as the lower left corner of
+release 2.0 are given in the following table, as the lower left corner of
 each group's two rows.
 
 ====================  ==========================================  ========  ========
 Group                 Registers                                   x, um     y, um
 ====================  ==========================================  ========  ========
-``regs_0``            APB registers                               23.5      78.9
-``crossings_0``       crossings                                   87.9      59.8
-``seq_0``             sequencer                                   138.5     97.9
-``seq_1``             sequencer                                   997.7     108.8
-``lane0_acc_0``       accumulator, lane 0                         921.8     269.3
-``lane0_atan_0``      arctangent, lane 0                          248.9     89.8
-``lane0_atan_1``      arctangent, lane 0                          536.4     59.8
-``lane0_atan_2``      arctangent, lane 0                          773.3     87.0
-``lane0_unwrap_0``    unwrapper, lane 0                           441.1     272.0
-``lane0_unwrap_1``    unwrapper, lane 0                           437.9     250.2
-``lane0_height_0``    phase to height, lane 0                     420.4     995.5
-``lane0_height_1``    phase to height, lane 0                     445.7     1041.8
-``lane0_fusion_0``    fusion and divider, lane 0                  435.2     538.6
-``lane0_fusion_1``    fusion and divider, lane 0                  445.7     739.8
-``lane0_cf_0``        coefficient memory captures, lane 0         422.3     867.7
-``lane0_pm_0``        phase memory captures, lane 0               419.1     342.7
-``lane0_sc_0``        sine and cosine memory captures, lane 0     906.2     410.7
-``lane0_wh_0``        weighted sum memory captures, lane 0        906.2     900.3
-``lane1_acc_0``       accumulator, lane 1                         1012.0    125.1
-``lane1_atan_0``      arctangent, lane 1                          1269.1    65.3
-``lane1_atan_1``      arctangent, lane 1                          1540.1    57.1
-``lane1_atan_2``      arctangent, lane 1                          1731.4    95.2
-``lane1_unwrap_0``    unwrapper, lane 1                           1383.2    187.7
-``lane1_unwrap_1``    unwrapper, lane 1                           1383.7    356.3
-``lane1_height_0``    phase to height, lane 1                     1381.8    1071.7
-``lane1_height_1``    phase to height, lane 1                     1413.6    1009.1
-``lane1_fusion_0``    fusion and divider, lane 1                  1396.6    554.9
-``lane1_fusion_1``    fusion and divider, lane 1                  1384.6    750.7
-``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    889.4
-``lane1_pm_0``        phase memory captures, lane 1               1411.7    337.3
-``lane1_sc_0``        sine and cosine memory captures, lane 1     923.2     389.0
-``lane1_wh_0``        weighted sum memory captures, lane 1        923.2     919.4
+``regs_0``            APB registers                               18.9      73.4
+``crossings_0``       crossings                                   115.5     54.4
+``seq_0``             sequencer                                   143.1     103.4
+``seq_1``             sequencer                                   1041.0    68.0
+``lane0_acc_0``       accumulator, lane 0                         956.8     84.3
+``lane0_atan_0``      arctangent, lane 0                          246.6     78.9
+``lane0_atan_1``      arctangent, lane 0                          585.6     54.4
+``lane0_atan_2``      arctangent, lane 0                          827.5     70.7
+``lane0_unwrap_0``    unwrapper, lane 0                           441.1     253.0
+``lane0_unwrap_1``    unwrapper, lane 0                           445.7     511.4
+``lane0_height_0``    phase to height, lane 0                     426.4     837.8
+``lane0_height_1``    phase to height, lane 0                     416.8     1025.4
+``lane0_fusion_0``    fusion and divider, lane 0                  447.1     394.4
+``lane0_fusion_1``    fusion and divider, lane 0                  420.4     650.1
+``lane0_cf_0``        coefficient memory captures, lane 0         417.7     878.6
+``lane0_pm_0``        phase memory captures, lane 0               419.1     310.1
+``lane0_sc_0``        sine and cosine memory captures, lane 0     906.2     280.2
+``lane0_wh_0``        weighted sum memory captures, lane 0        908.0     889.4
+``lane1_acc_0``       accumulator, lane 1                         1093.0    76.2
+``lane1_atan_0``      arctangent, lane 1                          1232.3    68.0
+``lane1_atan_1``      arctangent, lane 1                          1483.0    51.7
+``lane1_atan_2``      arctangent, lane 1                          1725.9    59.8
+``lane1_unwrap_0``    unwrapper, lane 1                           1384.1    312.8
+``lane1_unwrap_1``    unwrapper, lane 1                           920.5     641.9
+``lane1_height_0``    phase to height, lane 1                     1383.2    1074.4
+``lane1_height_1``    phase to height, lane 1                     1409.9    979.2
+``lane1_fusion_0``    fusion and divider, lane 1                  1413.1    497.8
+``lane1_fusion_1``    fusion and divider, lane 1                  1392.9    731.7
+``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    878.6
+``lane1_pm_0``        phase memory captures, lane 1               1413.1    361.8
+``lane1_sc_0``        sine and cosine memory captures, lane 1     1000.0    114.2
+``lane1_wh_0``        weighted sum memory captures, lane 1        922.3     908.5
 ====================  ==========================================  ========  ========
+
+Release 2.0 placed the groups again by the same query on its own placement,
+so these places differ from those of release 1.1. Every group stands within
+28.9 um of its target (Run 028).
 
 7.2 Metal-only change
 ---------------------
@@ -371,6 +425,11 @@ layer below it, met5, the pins and the outline stay as they are.
 The stage was tried on a change of the ID register's revision field, which
 was signed off as a variant and not released (Run 026).
 
+A change file names cells of one synthesized netlist, and synthesis renames
+cells from one release to the next. The metal-only path of release 1.1
+therefore serves the masks of release 1.1 only, and the trial change file is
+written again for the netlist of release 2.0.
+
 8. Not checked by the block's sign-off
 ======================================
 
@@ -389,7 +448,9 @@ must cover them.
   boxes.
 * SRAM timing, power and IR drop beyond the typical view. The macros have
   only a typical Liberty view, used at every corner with a 10% derate, so
-  every memory path, the block's power and its IR drop are estimates.
+  every memory path, the block's power and its IR drop are estimates. The
+  view charges the same clock energy on an edge without an access, so the
+  saving of the memory clock gates rests on it too.
 * The macro's own wiring in the antenna ratios at the memory inputs. The
   kit's abstract gives the inputs no gate area, so the layout's copy of it
   gives each 0.06 um2, and the antenna check holds the block's wires to

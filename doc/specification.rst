@@ -29,6 +29,7 @@ Cycles per line               8,192
 Latency                       44 cycles, fixed
 Arctangent iterations         ``ATAN_ITERATIONS``, 18 (range 12 to 18)
 Memories                      8 x sky130_sram_1kbyte_1rw1r_32x256_8
+Memory clock gates            12, one for each clock pin in use (release 2.0)
 ============================  ==============================================
 
 2. Pass schedule
@@ -249,7 +250,8 @@ registers load on every advancing edge. No clock gate serves a group of
 stages, because a gate enabled from a group's input would hold the last
 pixels of a pass until the next pass that uses the group. The arctangent
 works in 2 passes of 8, the unwrapper, height and fusion stages in 1 of 8 and
-the divider in 1 of 32.
+the divider in 1 of 32. The memory clock pins have gates of their own
+(Section 5.2).
 
 4.3 Latency
 -----------
@@ -284,6 +286,9 @@ any stage that needs time. The total never changes.
 5. Memories
 ===========
 
+5.1 Ports and use
+-----------------
+
 Each lane has four macros behind two wrappers. Each wrapper has the same
 ports on both kits. A read issued at one edge is registered at the next, and
 every access is gated by the advance enable. The memories are given in the
@@ -309,7 +314,129 @@ A read and a write never meet on one address, because the write trails the
 read of the same pixel by a few stages and a pass has 256 pixels. A read is
 issued only where its data is used, and every word read has been written
 earlier in the same line, so uninitialized contents never reach an output.
-The memory model of the testbench asserts both rules.
+The memory model of the testbench checks both rules, and the wrapper also
+asserts the first (Section 5.3).
+
+5.2 Clock gates
+---------------
+
+From release 2.0 every memory clock pin in use has a clock gate of its own,
+so a macro is clocked only on the edges that carry an access. The gates are
+instances of the clock-gate wrapper ``psp_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4`` on sky130, ``sg13g2_slgcp_1`` in the
+reference build) and stand inside the memory wrappers on both kits. Each
+gated clock goes only to ``clk0`` or ``clk1`` of ``u_macro`` (``A_CLK`` or
+``B_CLK`` on IHP). On a one-port memory ``clk1`` stays tied low as before,
+so each lane has six gates and the block twelve.
+
+The gates of a lane are given in the following table, with the share of
+cycles in which each port carries an access (Sections 2 and 5.1) and the
+height of its clock pin above the lower edge of the die. Each gate stands
+beside that pin. Lane 1 is the mirror image of lane 0, with the same
+heights.
+
+=============  ====  ================  ========  ====  =======  ===============
+Memory         Port  Gate              Pin       Duty  Channel  Pin at y, um
+=============  ====  ================  ========  ====  =======  ===============
+``u_sc_mem``   0     ``u_port0_gate``  ``clk0``  3/4   lane     599.95
+``u_sc_mem``   1     ``u_port1_gate``  ``clk1``  1/2   center   179.03
+``u_pm_mem``   0     ``u_port0_gate``  ``clk0``  1/4   lane     179.03
+``u_cf_mem``   0     ``u_port0_gate``  ``clk0``  1/4   lane     689.03
+``u_wh_mem``   0     ``u_port0_gate``  ``clk0``  3/32  lane     1,109.95
+``u_wh_mem``   1     ``u_port1_gate``  ``clk1``  3/32  center   689.03
+=============  ====  ================  ========  ====  =======  ===============
+
+The enable of a gate is its port's issue for the coming edge, which is the
+same signal that drives the port's chip select. It contains the advance
+enable, so a gate opens on exactly the edges that carry an access and stays
+closed on a stalled edge. The accesses are those of release 1.1 on the same
+edges, and the latency stays 44 cycles. The enable is timed as a full-cycle
+path into the gate (Section 9).
+
+The issue, capture and hold registers of each wrapper
+(``psp_read_capture``) stay on the ungated ``pix_clk``. A read issued at
+one edge is captured at the next, and that edge usually carries no access of
+its own. On a gated clock the capture register would keep the earlier word
+(after the read of beat 255 of a pass, for example), and the hold register
+would never load on a stall. These registers are also scan flip-flops, which
+must shift with the rest of their chains.
+
+The test enable of every memory clock gate is tied low, so ``test_mode``
+does not open them. No macro is on a scan chain, and shift needs no memory
+clock. In ``shift`` a gate follows its enable, as the chip selects did in
+release 1.1, and the contents of the memories are not kept. No output
+depends on them, because every word read is written earlier in its line.
+
+5.3 Checks of the gating
+------------------------
+
+The testbench of release 1.1 is used unchanged. It takes every access at a
+macro's pins against the accesses that the pixels owe (Section 11.1), so a
+gated edge that should have carried an access, or an access on an edge that
+should not, fails it on the RTL and on the netlists alike. The netlists are
+flat and the testbench does not reach inside the block, so the rules of the
+gating are asserted in the wrapper RTL, on the ungated ``pix_clk`` and
+outside reset. The assertions are given in the following table.
+
+=============================  ========  ===================================================
+Assertion                      Wrapper   Rule
+=============================  ========  ===================================================
+``no_read_write_collision``    two-port  a read and a write never meet on one address
+``no_read_during_write``       one-port  a read and a write are never requested on one edge
+``port0_gate_open``            both      an edge with a port-0 access has the port-0 gate
+                                         open
+``port1_gate_open``            two-port  an edge with a read has the port-1 gate open
+``port0_gate_closed``          both      the port-0 gate is open only on an edge with a
+                                         port-0 access
+``port1_gate_closed``          two-port  the port-1 gate is open only on an edge with a read
+=============================  ========  ===================================================
+
+The macro model of the testbench checks a read that meets a write only when
+``clk0`` is already high at the edge of ``clk1``. Once the two clocks are
+gated apart, that depends on which gated clock the simulator evaluates
+first, so ``no_read_write_collision`` is the check that counts. In the
+netlist runs the assertions are gone, and the testbench's schedule check
+reports a closed gate as a missing access.
+
+5.4 Power
+---------
+
+The typical view of the macro charges 9.59 pJ on every rising and every
+falling edge of ``clk0`` and ``clk1``, whatever ``csb`` is. A pin clocked in
+every cycle at 80 MHz therefore takes 2 x 9.59 pJ x 80 MHz = 1.53 mW. In
+release 1.1 all twelve pins in use were clocked in every cycle and took
+18.4 mW at tt on the sustained workload (Run 027). With the gates a pin is
+clocked only at its port's duty (Section 5.2). The duties of a lane add up to
+3/4 + 1/2 + 1/4 + 1/4 + 3/32 + 3/32 = 1.94 clocked pin-cycles a cycle,
+against 6 without gates, and the chip selects in the activity of Run 027 add
+up to 1.93. The pins of both lanes then take 2 x 1.94 x 1.53 = 5.9 mW.
+
+The expected power at tt on the sustained workload is derived in the
+following table, beside release 1.1 and the goals of release 2.0. The
+macro figure of the sign-off adds the 4 mW a macro that the specification's
+limits set (32.0 mW) to the macros' own power. The twelve gates add about
+0.05 mW to the clock network, which its goal of 7.5 mW allows. Each figure is
+rounded on its own.
+
+=====================================  =============  ============  ============
+Part, mW                               1.1 (Run 027)  2.0 expected  2.0 goal
+=====================================  =============  ============  ============
+macro clock pins                       18.4           5.9
+macro data pins and leakage            0.1            0.1
+macro allowance of the limits          32.0           32.0
+``macro_power_mw``                     50.5           38.0          at most 39.0
+``clock_power_mw`` (clock network)     7.2            7.2           at most 7.5
+other logic                            12.6           12.6
+``power_mw``                           70.3           57.9          at most 59.0
+=====================================  =============  ============  ============
+
+Release 2.0 measures 38.0 mW for ``macro_power_mw`` (6.0 mW of it the
+macros' own), 7.2 mW for ``clock_power_mw`` and 58.0 mW for ``power_mw`` at
+tt on the sustained workload (Run 030). These figures rest on the
+typical-only view of the macro and are estimates. That view charges the same
+energy on an edge without an access as on one with an access, so a macro
+that draws less on such an edge would save less from the gates than the
+table shows.
 
 6. Sequencer and framing
 ========================
@@ -468,7 +595,8 @@ loses an event.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, the tester drives both clock pins at 25 MHz, every clock
-gate is open and both resets are taken straight from their pins. Chains 0 to
+gate of the registers is open and both resets are taken straight from their
+pins. The memory clock gates are not opened (Section 5.2). Chains 0 to
 6 hold the ``pix_clk`` flip-flops and chain 7 those on ``pclk``, so no chain
 crosses clocks. Scan flip-flops are swapped in after the floorplan, and the
 chains are stitched by location after the first global placement. No chain
@@ -593,16 +721,38 @@ pin in the middle of the south edge and drives five arms with double
 spacing, one at the foot of each channel and one on each side of the band.
 The sinks above the band belong to the nearest channel, cut into six taps
 along its length, and the band is cut into three taps under each column.
-Each clock gate is placed at the mean place of its registers and hangs on
-its tap, and the nine gates whose registers span a whole lane (the tag
-gates among them) hang on the root net. Arms, taps and gates are balanced
-at the slow corner with delay cells, and each memory clock pin is aimed
-0.25 ns ahead of its capture registers. The tag gates, with 299 and 460
-registers over a whole lane, set the insertion delay (Run 014). SRAM clock pins
-may arrive up to 0.5 ns before the capture registers, which helps the
-half-period reads. More would run into the macro model's output hold of 1 ns
-after the rising edge, which its Liberty does not time, so the project's
-clock script measures this advance at the slow and fast corners.
+Each clock gate of the registers is placed at the mean place of its
+registers and hangs on its tap, and the nine gates whose registers span a
+whole lane (the tag gates among them) hang on the root net. Arms, taps and
+gates are balanced at the slow corner with delay cells, and each memory
+clock pin is aimed 0.25 ns ahead of the mean of its capture registers. The
+tag gates, with 299 and 460 registers over a whole lane, set the insertion
+delay (Run 014).
+
+From release 2.0 each memory clock gate stands beside its macro clock pin
+(Section 5.2) and takes the pin's place in the tree. The tree places the
+gate on the first free sites outside the halo at the pin, 10 to 11 um from
+it, and fixes it there. A gate whose one sink
+is a macro clock pin hangs on the tap that the pin used and is taken as that
+memory's unit. The pin keeps its aim, and the delay cells stand ahead of the
+gate, which drives its pin alone. Four gates (``u_pm_mem`` port 0 and
+``u_sc_mem`` port 1 of each lane) stand about 4 um above the channel mouths,
+where each adds one cell and one enable net. Over the same five
+placement draws as release 1.1, the mean usage of the mouths at the first
+global route is 57.1, 60.0 and 49.9% against 57.9, 58.5 and 53.4%, and the
+share of the die over 100% is 2.5% against 3.4%, while the tightest area
+reads 120% against 116% (Run 028). Gates fixed beside their pins before
+placement drew the enable logic towards the mouths and raised the centre
+mouth to 62.4%, so the tree places them.
+
+SRAM clock pins may arrive up to 0.5 ns before the capture registers, which
+helps the half-period reads. More would run into the macro model's output
+hold of 1 ns after the rising edge, which its Liberty does not time, so the
+project's clock check measures this lead at the slow and fast corners. From
+release 2.0 the check also holds the lead to at least 0.15 ns at the slow
+corner, because a tree that pads a memory clock gate like a register group
+leaves a lead near zero that the upper bound alone would pass. In release 2.0
+the lead is 0.181 to 0.345 ns at ss and at most 0.138 ns at ff (Run 030).
 
 8.7 Spare cells
 ---------------
@@ -668,8 +818,11 @@ stage in the upper halves of the channels. The layout places the height
 stage and the captures of the upper memories there, but the unwrapper and
 the captures of the lower memories stand in the lower halves, above the
 channel mouths, and their groups stand beside them. Every group lies within
-28 um of its target (Run 025). The spare cells are counted apart from the
-function's placed cells, which they neither pad nor replace.
+28 um of its target in release 1.1 (Run 025). Release 2.0 places the
+groups again by the same query on its own placement, each within 28.9 um
+of its target (Run 028). The spare cells are
+counted apart from the function's placed cells, which they neither pad nor
+replace.
 
 9. Budgets
 ==========
@@ -691,18 +844,28 @@ height outputs                     6.0 ns outside, slice register and one output
 APB inputs and outputs             10 ns outside each way of 25 ns, registered both ways
 scan ports in ``shift``            10 ns outside each way of 40 ns
 clock-domain crossings             at most 12.5 ns
+memory clock gate enable           12.5 ns from the issue registers to the gate, less its setup,
+                                   0.4 ns uncertainty and derates. The gate's clock is earlier
+                                   than the macro pin by the gate's delay, and the pin 0.25 ns
+                                   ahead of the registers. No timing exception.
 =================================  ============================================================
 
+The worst memory clock gate enable path of release 2.0 has 3.39 ns of
+slack at ss, from the height slice's ready register to the port 0 gate of
+lane 0's weighted-sum memory (Run 030).
+
 Power is planned at 32 mW for the SRAMs (4 mW each) and about 30 mW of logic
-at the typical corner. Static IR drop must stay within 3% on each rail.
+at the typical corner. Static IR drop must stay within 3% on each rail. The
+power goals of release 2.0 are given in Section 5.4.
 
 10. Reference build
 ===================
 
 Kit content stands only in the memory and clock-gate wrappers (``rtl/sky130``
 and ``rtl/ihp``) and in the constraints. On IHP the memory wrappers map to
-RM_IHPSG13_2P_256x32_c2_bm_bist and the clock gate to sg13g2_slgcp_1. The
-IHP reference is synthesized at the same clocks, proved equal to the RTL and
+RM_IHPSG13_2P_256x32_c2_bm_bist and the clock gate to sg13g2_slgcp_1, so
+the reference carries the same twelve memory clock gates. The IHP
+reference is synthesized at the same clocks, proved equal to the RTL and
 simulated on the sustained workload. Its height stream must equal that of the
 routed sky130 netlist bit for bit.
 
@@ -747,17 +910,18 @@ Run                    Content
 =====================  =======================================================================
 
 The memory model of the testbench asserts that no word is read and written
-in one cycle and that no byte is read before it has been written. It also
-holds every port of the eight memories to the schedule of Sections 2 and 5.
-For each pixel that the sequencer takes, the testbench queues the accesses
-that its pass owes to the memories of its lane: the address, the byte mask
-of each write, and the data that the model gives for each write to the
-sums, phase and coefficient memories. Each macro takes the next entry at
-every access, so an access that is not due fails the run at once, and one
-that was never made fails it at the end. Fillers and discarded beats owe no
-access, and a pixel reset drops what the pixels in flight owe. A line that
-used the data of an earlier line would differ from the model, because every
-line carries new random data.
+in one cycle and that no byte is read before it has been written. From
+release 2.0 the wrapper's own assertion is the check of the first rule
+(Section 5.3). The memory model also holds every port of the eight memories
+to the schedule of Sections 2 and 5. For each pixel that the sequencer
+takes, the testbench queues the accesses that its pass owes to the memories
+of its lane: the address, the byte mask of each write, and the data that the
+model gives for each write to the sums, phase and coefficient memories. Each
+macro takes the next entry at every access, so an access that is not due
+fails the run at once, and one that was never made fails it at the end.
+Fillers and discarded beats owe no access, and a pixel reset drops what the
+pixels in flight owe. A line that used the data of an earlier line would
+differ from the model, because every line carries new random data.
 
 Every APB read is compared with the register model of the testbench.
 IRQ_STATUS, STATUS and LINE_COUNT follow the pixel domain through the
@@ -828,7 +992,8 @@ floorplan              utilization, keep-outs, pin sides and order, macro orient
 ECO stage              a metal-only change stops when a cell moves or is added, and names
                        the net where the router mended an antenna violation with new cells
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
-                       lead on the capture registers, at most 0.5 ns at ss and ff
+                       lead on the capture registers, at most 0.5 ns at ss and ff and, from
+                       release 2.0, at least 0.15 ns at ss
 memory gates           the gate area behind each SRAM input in the kit's transistor netlist
                        of the macro, at least the 0.06 um2 that the layout's abstract gives
                        the antenna check
@@ -839,11 +1004,16 @@ supply current         every segment and via of the supply grid, from the sign-o
 
 Each of these checks is seen to fail on a bad input of its own, planted by
 the sign-off command in a copy of the project (Run 017; the memory gate
-check, Run 024; the spare groups and the ECO stage, Run 026 and Run 027).
-The supply current check is seen to fail in every ``make
-test``, on a case with a via over its limit. The bench's hold on
-STATUS.RUNNING through fillers is planted the same way: RUNNING taken from
-the line state alone fails ``framing`` (Run 022). The IHP comparison
-repeats the workload with WEIGHT at its reset value, since a random SHIFT of
-11 keeps every confidence under 128, and it reports the height bits that
-never change in the compared beats. None stays fixed (Run 020).
+check, Run 024; the spare groups and the ECO stage, Run 026 and Run 027; the
+clock check's lower bound, on a tree built without the memory clock lead,
+Run 030). The supply current check is seen to fail in every ``make test``,
+on a case with a via over its limit. The bench's hold on STATUS.RUNNING
+through fillers is planted the same way: RUNNING taken from the line state
+alone fails ``framing`` (Run 022). So are the wrapper assertions of
+Section 5.3. A port-1 gate enable one cycle late in the sine and cosine
+memories (``memory_gate_enable_late``), and a read of the sums memory at the
+address being written in that cycle (``read_meets_write``), each fail the
+bench (Run 030). The IHP comparison repeats the workload with WEIGHT at its
+reset value, since a random SHIFT of 11 keeps every confidence under 128,
+and it reports the height bits that never change in the compared beats. None
+stays fixed (Run 020).
