@@ -27,22 +27,6 @@ set deep_gate_span       800.0
 # Balance aims, ns at the slow corner. A memory clock pin aims at half of the
 # lead that the memory's capture registers allow.
 set memory_clock_lead    [expr {$sram_clock_lead_max / 2}]
-set pad_tolerance        0.05
-
-# Delay chains in rising order, about 0.1 to 0.15 ns apart at the slow corner
-set pad_chains {
-    {sky130_fd_sc_hd__clkbuf_1}
-    {sky130_fd_sc_hd__clkdlybuf4s15_1}
-    {sky130_fd_sc_hd__clkdlybuf4s25_1}
-    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s15_1}
-    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s25_1}
-    {sky130_fd_sc_hd__clkdlybuf4s15_1  sky130_fd_sc_hd__clkdlybuf4s15_1}
-    {sky130_fd_sc_hd__clkdlybuf4s50_1}
-    {sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s25_1}
-    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s50_1}
-    {sky130_fd_sc_hd__clkdlybuf4s15_1  sky130_fd_sc_hd__clkdlybuf4s50_1}
-    {sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s50_1}
-}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

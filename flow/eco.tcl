@@ -36,6 +36,27 @@ proc open_items {} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock trim on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_corners eco_0
+report_clock_tree_summary "routed" $reports_dir/routed_clocks.txt
+
+global_route -start_incremental
+source $flow_dir/clock_trim.tcl
+detailed_placement
+global_route -end_incremental
+
+detailed_route \
+    -bottom_routing_layer met1 \
+    -top_routing_layer    $top_signal_layer \
+    -droute_end_iter      $route_end_iteration \
+    -output_drc           $reports_dir/eco_drc.rpt \
+    -verbose 1
+extract_corners eco_trim
+report_clock_tree_summary "trimmed" $reports_dir/trim_clocks.txt
+
+# ------------------------------------------------------------------------------
 # Repair and incremental route
 # ------------------------------------------------------------------------------
 
@@ -43,7 +64,6 @@ proc open_items {} {
 # few nets over their slew and load limits, which only extraction shows.
 # The nets that a round adds are estimated until they are routed, so each
 # round is judged on a new extraction, for at most eco_rounds rounds.
-extract_corners eco_0
 report_corner_slacks $reports_dir/eco_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports_dir/eco_limits_before.txt

@@ -216,6 +216,27 @@ set test_ports          {scan_en test_mode}
 # model's output hold of 1 ns after the rising edge, which its view omits.
 set sram_clock_lead_max 0.5
 
+# The tree's balance aims within pad_tolerance at the slow corner, with
+# delay chains in rising order, about 0.1 to 0.15 ns apart
+set pad_tolerance       0.05
+set pad_chains {
+    {sky130_fd_sc_hd__clkbuf_1}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1  sky130_fd_sc_hd__clkdlybuf4s15_1}
+    {sky130_fd_sc_hd__clkdlybuf4s50_1}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {sky130_fd_sc_hd__clkbuf_1         sky130_fd_sc_hd__clkdlybuf4s50_1}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1  sky130_fd_sc_hd__clkdlybuf4s50_1}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s50_1}
+}
+
+# On the routed wires, register groups that start more than this before the
+# latest register of pix_clk get a delay chain of their own
+set clock_trim_spread   0.22
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
