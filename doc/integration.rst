@@ -111,19 +111,21 @@ checks at each pin.
 Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk``, ns  ``pclk``, ns
                 release 2.0      release 2.0      release 1.1      release 1.1
 ==============  ===============  ===============  ===============  ===============
-ss_100C_1v60    3.067            1.177            2.813            1.085
-tt_025C_1v80    1.686            0.651            1.545            0.604
-ff_n40C_1v95    1.111            0.436            1.016            0.405
+ss_100C_1v60    3.118            1.177            2.813            1.085
+tt_025C_1v80    1.713            0.651            1.545            0.604
+ff_n40C_1v95    1.129            0.436            1.016            0.405
 ==============  ===============  ===============  ===============  ===============
 
-In release 2.0 the ``pix_clk`` skew over all registers is 0.340 ns at ss
-(0.345 ns in release 1.1), the registers at the ports sit within 0.138 ns
+In release 2.0 the ``pix_clk`` skew over all registers is 0.227 ns at ss
+(0.345 ns in release 1.1), the registers at the ports sit within 0.087 ns
 of the mean at ss (0.186 ns), and the clock slew at every register is at
-most 111.1 ps at tt (115.2 ps). The insertion delay rose by 0.25 ns at ss
-with the tree's balance target, which its latest unit sets (2.714 to
-2.991 ns). On the placement of release 2.0 the registers behind two of lane
-0's unwrapper gates spread over more than 800 um, so those gates get deep
-trees of their own from the root (Run 028).
+most 111.1 ps at tt (115.2 ps). The insertion delay rose by 0.31 ns at ss.
+The tree's balance target, which its latest unit sets, rose from 2.714 to
+2.991 ns, and the clock trim lifts the earliest register groups towards the
+latest registers (Specification, Section 8.6). On the placement of release
+2.0 the registers behind two of lane 0's unwrapper gates spread over more
+than 800 um, so those gates get deep trees of their own from the root (Run
+028).
 
 3.1 Scan chains
 ---------------
@@ -186,7 +188,7 @@ corner is given in the following table.
 Part                             1.1 (Run 027)  2.0 (Run 030)   Basis
 ===============================  =============  ==============  ==============================================
 SRAM macros                      18.5 mW        6.0 mW          Liberty, the typical view
-Clock network                    7.2 mW         7.2 mW          Liberty, clock buffers, delay cells, clock gates
+Clock network                    7.2 mW         7.3 mW          Liberty, clock buffers, delay cells, clock gates
 Other logic                      12.6 mW        12.7 mW         Liberty, flip-flops and combinational cells
 Cells and macros                 38.3 mW        26.0 mW         sum of the three parts above
 Macro allowance                  32.0 mW        32.0 mW         4 mW for each of the 8 macros, from the limits

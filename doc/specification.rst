@@ -431,8 +431,9 @@ other logic                            12.6           12.6
 =====================================  =============  ============  ============
 
 Release 2.0 measures 38.0 mW for ``macro_power_mw`` (6.0 mW of it the
-macros' own), 7.2 mW for ``clock_power_mw`` and 58.0 mW for ``power_mw`` at
-tt on the sustained workload (Run 030). These figures rest on the
+macros' own), 7.3 mW for ``clock_power_mw`` and 58.0 mW for ``power_mw`` at
+tt on the sustained workload (Run 030). The clock network gains 0.16 mW over
+release 1.1, most of it in the delay cells of the clock trim (Section 8.6). These figures rest on the
 typical-only view of the macro and are estimates. That view charges the same
 energy on an edge without an access as on one with an access, so a macro
 that draws less on such an edge would save less from the gates than the
@@ -737,11 +738,12 @@ is a macro clock pin hangs on the tap that the pin used and is taken as that
 memory's unit. The pin keeps its aim, and the delay cells stand ahead of the
 gate, which drives its pin alone. Four gates (``u_pm_mem`` port 0 and
 ``u_sc_mem`` port 1 of each lane) stand about 4 um above the channel mouths,
-where each adds one cell and one enable net. Over the same five
+where each adds one cell and one enable net. Over the same ten
 placement draws as release 1.1, the mean usage of the mouths at the first
-global route is 57.1, 60.0 and 49.9% against 57.9, 58.5 and 53.4%, and the
-share of the die over 100% is 2.5% against 3.4%, while the tightest area
-reads 120% against 116% (Run 028). Gates fixed beside their pins before
+global route is 55.9, 60.4 and 50.6% against 56.2, 59.7 and 52.8%, the
+tightest area reads 119.6% against 118.2% and the share of the die over
+100% 2.3% against 3.2%. The differences lie within the spread of the draws
+(Run 028). Gates fixed beside their pins before
 placement drew the enable logic towards the mouths and raised the centre
 mouth to 62.4%, so the tree places them.
 
@@ -752,7 +754,21 @@ project's clock check measures this lead at the slow and fast corners. From
 release 2.0 the check also holds the lead to at least 0.15 ns at the slow
 corner, because a tree that pads a memory clock gate like a register group
 leaves a lead near zero that the upper bound alone would pass. In release 2.0
-the lead is 0.181 to 0.345 ns at ss and at most 0.138 ns at ff (Run 030).
+the lead is 0.220 to 0.377 ns at ss and at most 0.142 ns at ff (Run 030).
+
+The tree is balanced on placement estimates. Once routed, the units in the
+channels arrive up to 0.12 ns later than the estimate, while those in the
+south band arrive as estimated, so release 1.1 ended with 0.345 ns of skew
+at ss. From release 2.0 the ECO stage measures every clock gate and register
+group on the extracted wires of the slow corner after detailed routing. A
+unit whose earliest register starts more than 0.22 ns before the latest
+register of ``pix_clk`` gets the shortest delay chain that lifts it within
+that spread, as long as its own latest register stays below the clock's, and
+the chains are routed incrementally. A memory clock gate whose capture
+registers are lifted gets a chain too when its lead comes within 0.1 ns of
+the 0.5 ns limit. In release 2.0, 38 register groups are trimmed with one
+cell each, and the skew at ss is 0.227 ns (0.340 ns before the trim, Run
+028).
 
 8.7 Spare cells
 ---------------
