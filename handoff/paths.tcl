@@ -170,7 +170,10 @@ proc path_facts {group start end} {
         }
     }
 
-    set basis [expr {$group eq "register" ? "layout" : "estimate"}]
+    # A path that starts or ends at a memory rests on its typical-only view
+    set at_memory [expr {[get_property $start is_memory]
+                         || [get_property [get_property $end instance] is_memory]}]
+    set basis [expr {$at_memory ? "estimate" : "layout"}]
     return [dict create group $group basis $basis \
         slack   [expr {[dict get $path slack] * 1e9}] \
         window  [expr {($capture_edge - $launch_edge) * 1e9}] \
@@ -224,16 +227,34 @@ if {$check eq "max"} {
     }
 
     # A clock-gate enable is a register end, since the advance enable and the
-    # pass tags that load every stage end there
-    set gate_enables {}
+    # pass tags that load every stage end there. The enable of a gate that
+    # clocks a memory pin is a memory end, as the select of that port is.
+    set gate_enables   {}
+    set memory_enables {}
     foreach instance [get_cells -hier *] {
-        if {[get_property $instance is_clock_gate]} {
-            foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-                if {![get_property $pin is_clock] && [get_property $pin name] ni $scan_pins} {
+        if {![get_property $instance is_clock_gate]} {
+            continue
+        }
+        set clocks_memory 0
+        foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+            foreach load [get_pins -of_objects [get_nets -of_objects $output]] {
+                if {[get_property [get_property $load instance] is_memory]} {
+                    set clocks_memory 1
+                }
+            }
+        }
+        foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+            if {![get_property $pin is_clock] && [get_property $pin name] ni $scan_pins} {
+                if {$clocks_memory} {
+                    lappend memory_enables $pin
+                } else {
                     lappend gate_enables $pin
                 }
             }
         }
+    }
+    if {[llength $memory_enables] == 0} {
+        error "handoff: no memory clock gate found in $database"
     }
 
     foreach {name pins} [list "memory clock pins" $memory_clocks "memory input pins" $memory_data \
@@ -247,7 +268,7 @@ if {$check eq "max"} {
     set rows {}
     foreach {group from to} [list \
             register      $flop_clocks   [concat $flop_data $gate_enables] \
-            "to memory"   {}             $memory_data \
+            "to memory"   {}             [concat $memory_data $memory_enables] \
             "from memory" $memory_clocks $flop_data] {
         foreach path [worst_five $group $from $to] {
             set start [get_property [get_property $path startpoint] instance]
@@ -270,7 +291,8 @@ if {$check eq "max"} {
     set channel [open $functional_output w]
     puts $channel "worst functional setup paths, func, $corner, propagated clocks, parasitics from $spef"
     puts $channel "register     flip-flop clock pin to D or DE of a flip-flop or the enable of a clock gate"
-    puts $channel "to memory    any start to an address, data, mask or select pin of a memory"
+    puts $channel "to memory    any start to an address, data, mask or select pin of a memory, or to the"
+    puts $channel "             enable of a memory clock gate"
     puts $channel "from memory  memory read data to its capture flip-flop"
     puts $channel "The memories are the [llength $memories] instances of $sram_master."
     puts $channel "Memory paths rest on the macro's typical-only view and are estimates. Crossings between"
