@@ -238,17 +238,18 @@ The specification allows a static IR drop of 3% of the supply on each rail,
 at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
 block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
 block's sign-off holds it to that share. Its own drop, from the met5 straps
-to the cells, is 0.014% (0.25 mV) on VGND and 0.017% (0.31 mV) on VPWR in
-release 1.1 (Run 027), an estimate on the SRAM view.
+to the cells, is 0.011% (0.19 mV) on VGND and 0.016% (0.28 mV) on VPWR in
+release 2.0 (Run 030; 0.014% and 0.017% in release 1.1), an estimate on the
+SRAM view.
 
 At the same power, every segment and via of the grid below met5 carries at
-most 71.4% of its average current limit in the technology LEF, with wires
+most 59.7% of its average current limit in the technology LEF, with wires
 taken at their layer's minimum width and vias as a single cut, in release
-1.1 (``make check-supply-current``, Run 027, as in Run 024). The worst is the via4 from a memory's
-ring stripe to its met5 strap, at 1.78 mA against 2.49 mA a cut; the real
-vias there have several cuts. The worst met4 segment carries 1.08 mA,
-53% of the limit at the minimum width of 0.3 um and about 10% at the
-straps' 1.6 um. The analysis feeds every met5 strap along its length, so
+2.0 (``make check-supply-current``, Run 030; 71.4% in release 1.1). The
+worst is the via4 from a memory's ring stripe to its met5 strap, at
+1.49 mA against 2.49 mA a cut; the real vias there have several cuts. The
+worst met4 segment carries 0.90 mA, 44% of the limit at the minimum width
+of 0.3 um and about 8% at the straps' 1.6 um. The analysis feeds every met5 strap along its length, so
 the current in the straps themselves is the chip grid's to judge with its
 bumps.
 
@@ -291,10 +292,10 @@ netlist with its SPEF.
 
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
 file with its source database and checksum in ``MANIFEST.txt``. Views are
-built, never committed. The views of release 1.1 were built by ``make
-signoff`` from a clean checkout of commit ``18e607a`` (Run 027), and those
-of release 1.0 from commit ``a5e0678`` (Run 018). They are
-given in the following table.
+built, never committed. The views of release 2.0 were built by ``make
+signoff`` from a clean clone of commit ``b8f12b8`` (Run 030), those of
+release 1.1 from commit ``18e607a`` (Run 027) and those of release 1.0 from
+commit ``a5e0678`` (Run 018). They are given in the following table.
 
 ========================================  ==========================================================  ==============================
 File                                      Content                                                     Use
@@ -425,12 +426,14 @@ layer below it, met5, the pins and the outline stay as they are.
    pin order and outline to the routed release database.
 
 The stage was tried on a change of the ID register's revision field, which
-was signed off as a variant and not released (Run 026).
+was signed off as a variant and not released (Run 026 on release 1.1, Run
+029 on release 2.0).
 
-A change file names cells of one synthesized netlist, and synthesis renames
-cells from one release to the next. The metal-only path of release 1.1
-therefore serves the masks of release 1.1 only, and the trial change file is
-written again for the netlist of release 2.0.
+A change file names cells and nets of one synthesized netlist and of the
+routed database's buffering, and synthesis renames them from one release to
+the next. The metal-only path of release 1.1, with the change file of its
+commit, therefore serves the masks of release 1.1 only. The trial change
+file was written again for the routed database of release 2.0 (Run 029).
 
 8. Not checked by the block's sign-off
 ======================================

@@ -1009,7 +1009,8 @@ ECO stage              a metal-only change stops when a cell moves or is added, 
                        the net where the router mended an antenna violation with new cells
 clocks                 skew and insertion delay at every corner and mode, and the SRAM clock
                        lead on the capture registers, at most 0.5 ns at ss and ff and, from
-                       release 2.0, at least 0.15 ns at ss
+                       release 2.0, at least 0.15 ns at ss, and each SRAM clock pin driven
+                       by a clock gate of its own within 20 um
 memory gates           the gate area behind each SRAM input in the kit's transistor netlist
                        of the macro, at least the 0.06 um2 that the layout's abstract gives
                        the antenna check

@@ -33,7 +33,9 @@ stages were:
 * B: the floorplan fixes the gates beside their pins before placement
   (``2a7fd97``).
 
-Layout A of commit ``f2746ae`` is the candidate of release 2.0.
+Layout A of commit ``f2746ae`` was signed off whole (Section 6), and with
+the clock trim of Section 5 (commit ``c4e9d71``) it is the layout of
+release 2.0.
 
 2. Gates and leads
 ==================
@@ -91,13 +93,31 @@ die over 100%, mean of 5         3.4%         2.5%         2.7%
 Layout B drew the enable logic towards the pins at the mouths. Its centre
 mouth rose by 3.9 points on the mean and its tightest area by 8.6, and its
 own draw missed setup at the first global route on a capture to
-accumulator path, so the gates are placed by the tree again. Layout A
-lowers the lane mouths' means and the share of the die over 100%, and
-raises the centre mouth's mean by 1.5 points and the tightest area by 3.8,
-within a draw-to-draw spread of up to 9 points a mouth. At the flow's own
-draw the lane 0 mouth reads 4.0 points over release 1.1. The target of no
-mouth worse than release 1.1 is therefore not met in full, and stays open
-with these figures. Each mouth gains one or two gates and their enable
+accumulator path, so the gates are placed by the tree again.
+
+Five draws leave layout A's centre mouth 1.5 points and its tightest area
+3.8 points over release 1.1 on the mean, against a draw-to-draw spread of
+up to 9 points a mouth, so five more draws of both (seeds 6 to 10, 2 threads
+each) were run. Over the ten draws the means and the paired differences are
+given in the following table.
+
+===================  ===========  ===========  ==========  ====================
+Figure, mean of 10   Release 1.1  Layout A     Difference  Standard error of it
+===================  ===========  ===========  ==========  ====================
+lane 0 mouth         56.2%        55.9%        -0.3        1.3
+center mouth         59.7%        60.4%        +0.7        1.5
+lane 1 mouth         52.8%        50.6%        -2.2        1.2
+tightest area        118.2%       119.6%       +1.4        1.9
+die over 100%        3.2%         2.3%         -0.9        0.4
+===================  ===========  ===========  ==========  ====================
+
+The centre mouth and the tightest area read higher by less than one
+standard error of their differences, and the lane 1 mouth and the share of
+the die over 100% read lower by more than one. The mouths of release 2.0
+are taken as no worse than those of release 1.1 within the spread of the
+draws. At the flow's own draw the lane 0 mouth reads 4.0 points over
+release 1.1, which the draws at other seeds do not repeat (the lane 0 mean
+is 0.3 points lower). Each mouth gains one or two gates and their enable
 nets, beside the chip-select nets that already crossed it.
 
 One placement draw (seed 4 of layout A) stopped in the spare stage, where
@@ -139,7 +159,7 @@ and on the routed extraction at ss:
 * Routing adds 0.05 to 0.12 ns to the units in the channels (the lane 1
   tag gate 3.030 to 3.143 ns, its wh capture gate 2.993 to 3.079 ns) and
   nothing to those in the south band (lane 1 result gate 2.890 to
-  2.879 ns), whose tap nets the estimate models well.
+  2.879 ns).
 
 The balance target itself rose from 2.714 to 2.991 ns, and with it the
 insertion delay. On this placement the registers behind lane 0's unwrapper
@@ -150,11 +170,67 @@ does (ten such gates against nine in release 1.1).
 The earliest registers (lane 1's result slice, 2.876 ns) and the latest
 (lane 1's beat pipeline behind the tag gate, 3.216 ns) stand at those two
 ends. Neither part comes from the memory gates, and release 1.1 had the
-same spread (0.182 ns on the estimate, 0.345 ns routed). The skew stays
-within the sign-off's clock checks at every corner.
+same spread (0.182 ns on the estimate, 0.345 ns routed).
 
-6. Not checked
+Since only the routed wires show the second part, the ECO stage now trims
+the tree after detailed routing (``flow/clock_trim.tcl``, Specification,
+Section 8.6). On the extracted wires at ss it lifts every clock gate and
+register group whose earliest register starts more than 0.22 ns before
+the latest register of ``pix_clk`` by the shortest delay chain that brings
+it within that spread without passing the latest, and routes the chains
+incrementally. A prototype on the routed database of layout A, before any
+routing of the new cells, gave 2.989 to 3.216 ns. In the flow it trimmed 38
+units with one ``clkbuf_1`` each::
+
+    clock trim: pix_clk registers from 2.877 to 3.216 ns at ss_100C_1v60, floor 2.996 ns
+    clock trim: u_lane1.u_pm_mem.u_capture.u_capture_gate.u_cell sky130_fd_sc_hd__clkbuf_1, earliest 3.129 ns
+    clock trim: 38 units trimmed with 38 cells, pix_clk registers from 2.989 to 3.216 ns
+
+The first version also gave lane 0's phase memory gate a chain, since its
+lead of 0.344 ns lay over 0.30 ns, and routed the lead came out at 0.153 ns,
+just over the check's bound. A memory gate is now trimmed only when its lead
+comes within 0.1 ns of the 0.5 ns limit, and none was. The trimmed layout
+compares with layout A as given in the following table, from the clock
+check and a partial sign-off (``--only timing,power,routing,antenna``).
+
+===========================================  ==============  ==============
+Figure                                       Layout A        Trimmed
+===========================================  ==============  ==============
+pix_clk skew at ss / tt / ff, ns             0.340 / - / -   0.227 / 0.129 / 0.102
+port registers against the mean at ss, ns    0.138           0.087
+lead at ss, smallest / largest, ns           0.181 / 0.345   0.220 / 0.377
+pix_clk insertion delay at ss, ns            3.067           3.118
+setup at ss, ns                              +0.338          +0.285
+hold at ff, ns                               +0.097          +0.065
+``clock_power_mw``                           7.24            7.32
+``power_mw``                                 57.96           58.04
+===========================================  ==============  ==============
+
+The trim brings the skew under the 0.258 ns of release 1.0 for 0.05 ns of
+setup and 0.03 ns of hold, and routes clean.
+
+6. Whole sign-off of layout A
+=============================
+
+``make signoff SIGNOFF_FLAGS=--record`` and ``make release`` ran on a clean
+clone of commit ``517c5d2`` (layout A, before the trim), beside the locked
+limits, as a check of the gates before the trim. Both passed, with the lock
+and every planted fault, the ECO variant included::
+
+    PASS  faults       12 of 12 items passed, 110 s
+    SIGNOFF PASS montijo_psp: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS supply current: 118152 segments and vias, the worst at 59.7% of its limit
+    SIGNOFF PASS montijo_psp-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS montijo_psp: 31 passed; not applicable: frozen, rebuilt, levels
+
+The three new faults (``memory_gate_enable_late``, ``read_meets_write``,
+``memory_clock_lead_lost``) were caught there as in Sections 1 and 2. The
+layout of release 2.0 differs from this one by the trim alone, and its
+sign-off is Run 030.
+
+7. Not checked
 ==============
 
 The mouth figures are the router's usage after its first pass. The
-skew's parts were read on layout A alone.
+skew's parts were read on layout A alone, and the trim was tried on this
+layout alone.

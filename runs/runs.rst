@@ -40,3 +40,6 @@ are given in the following table, one row a run, in order.
    "025", "spare cells: 32 groups, routed layout (the flow's figures); channel mouths over five placement draws", "+0.398", "0", "+0.094", "0", "0", "1,819,926"
    "026", "trial metal-only ECO, whole sign-off of the variant at 27befc7, FAIL on the record alone (no row yet)", "+0.388", "0", "+0.096", "0", "0", "1,819,926"
    "027", "release 1.1: make signoff with --record and release run at 18e607a, PASS, ECO variant PASS", "+0.388", "0", "+0.096", "0", "0", "1,819,926"
+   "028", "memory clock gates: gates placed by the tree against gates fixed before placement, channel mouths over ten draws, power, the clock trim; whole sign-off and release run of the untrimmed layout at 517c5d2, PASS", "+0.285", "0", "+0.065", "0", "0", "1,823,074"
+   "029", "trial metal-only ECO written again for the 2.0 netlist", "+0.285", "0", "+0.065", "0", "0", "1,823,074"
+   "030", "release 2.0: make signoff with --record and release run at b8f12b8, PASS, ECO variant PASS", "+0.285", "0", "+0.065", "0", "0", "1,823,074"

@@ -24,4 +24,4 @@ gds   = "build/eco/id_revision/flow/final.gds"
 start  = "build/flow/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
-reason = "a metal-only ECO on the routed release 1.1 layout, which reconnects spare cells on mcon, met1 to met4 and via to via3 and leaves every cell, pin, the outline and the met5 supply straps as they are"
+reason = "a metal-only ECO on the routed layout of the release, which reconnects spare cells on mcon, met1 to met4 and via to via3 and leaves every cell, pin, the outline and the met5 supply straps as they are"
