@@ -6,7 +6,21 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
+# The speed grade sets the pixel clock's period: 11.111 ns (90 MHz), the
+# layout's own grade, unless PIX_CLK_PERIOD names another, such as 12.5 ns
+# (80 MHz). Every bound that follows the pixel period below takes it.
+if {[info exists ::env(PIX_CLK_PERIOD)] && $::env(PIX_CLK_PERIOD) ne ""} {
+    set pix_clk_period $::env(PIX_CLK_PERIOD)
+} elseif {[info exists ::PIX_CLK_PERIOD]} {
+    set pix_clk_period $::PIX_CLK_PERIOD
+} else {
+    set pix_clk_period 11.111
+}
+if {![string is double -strict $pix_clk_period] || $pix_clk_period < 11.111 || $pix_clk_period > 12.5} {
+    error "func.sdc: pixel clock period $pix_clk_period ns is not a grade between 11.111 and 12.5 ns"
+}
+
+create_clock -name pix_clk -period $pix_clk_period [get_ports pix_clk]
 create_clock -name pclk    -period 25.0 [get_ports pclk]
 
 set_clock_uncertainty -setup 0.40 [all_clocks]
@@ -115,6 +129,18 @@ set_input_delay  {*}$apb_outside   -min  0.0 $apb_scan_in
 set_output_delay {*}$apb_outside   -max 10.0 $apb_scan_out
 set_output_delay {*}$apb_outside   -min  0.0 $apb_scan_out
 
+# In this mode scan_en is held at 0, so a scan input reaches only the scan
+# data pin of a chain head, which the flop's multiplexer leaves unobserved,
+# and a scan output carries a chain tail's state that the tester reads only
+# in shift mode. Neither carries a value that the functional mode uses, so
+# their setup checks are false here; the budgets stay as the limits give
+# them, setup is timed in shift mode and hold in both. The sign-off's
+# scan-port proof checks on the routed netlist that every scan-enable pin
+# that a scan input reaches is driven from scan_en alone and that every scan
+# output is driven by a chain tail.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to   [get_ports scan_out[*]]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
@@ -122,7 +148,7 @@ set_output_delay {*}$apb_outside   -min  0.0 $apb_scan_out
 # Both resets are asserted asynchronously and reach only the clear pins of
 # their reset synchronizers, so they get a bound in place of a budget.
 set reset_ports [get_ports {pix_rst_n presetn}]
-set_max_delay 12.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $pix_clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------------------------
@@ -131,8 +157,8 @@ set_false_path -hold -from $reset_ports
 
 # pix_clk and pclk are asynchronous. Every path between them ends at a
 # two-stage synchronizer or at held data that a synchronized request loads,
-# so each is bounded to one pixel period and has no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks pix_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks pclk]
+# so each is bounded to one pixel period of the grade and has no hold check.
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks pix_clk]
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk]    -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks pclk]

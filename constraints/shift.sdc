@@ -127,8 +127,18 @@ set_output_delay {*}$apb_outside   -min  0.0 $apb_scan_out
 
 # No chain crosses clocks, and the tester gives the two clock pins no fixed
 # phase. The functional crossings keep the bound and hold exception that
-# they have in functional mode.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks pix_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks pclk]
+# they have in functional mode, one pixel period of the grade.
+if {[info exists ::env(PIX_CLK_PERIOD)] && $::env(PIX_CLK_PERIOD) ne ""} {
+    set pix_clk_period $::env(PIX_CLK_PERIOD)
+} elseif {[info exists ::PIX_CLK_PERIOD]} {
+    set pix_clk_period $::PIX_CLK_PERIOD
+} else {
+    set pix_clk_period 11.111
+}
+if {![string is double -strict $pix_clk_period] || $pix_clk_period < 11.111 || $pix_clk_period > 12.5} {
+    error "shift.sdc: pixel clock period $pix_clk_period ns is not a grade between 11.111 and 12.5 ns"
+}
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_clocks pclk]    -to [get_clocks pix_clk]
+set_max_delay $pix_clk_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk]    -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks pclk]

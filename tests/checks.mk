@@ -28,9 +28,9 @@ IHP_MODELS    = $(IHP_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: checks scan-shift reset-x ihp-compare
+.PHONY: checks scan-shift scan-ports reset-x ihp-compare
 
-checks: scan-shift reset-x ihp-compare
+checks: scan-shift scan-ports reset-x ihp-compare
 
 # A run passes only with exit code 0 and its own pass line in the log.
 # $(1) log, $(2) pass word
@@ -56,6 +56,25 @@ scan-shift: $(CHECK_NETLIST) $(SCAN_REPORT) tests/scan_shift/scan_shift_tb.sv \
 	    $(CHECK_NETLIST) tests/scan_shift/scan_shift_tb.sv $$(cat $(SCAN_DIR)/lengths.txt) \
 	    > $(SCAN_DIR)/run.log 2>&1; \
 	    $(call check_verdict,$(SCAN_DIR)/run.log,SCAN)
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# The proof behind the functional mode's setup exceptions on the scan ports:
+# each scan input reaches only its chain head's scan data pin, whose scan
+# enable comes from scan_en alone, and each scan output is driven by the tail
+# of the chain that starts at the scan input of its number.
+SCAN_PORTS_DIR     = $(CHECKS_DIR)/scan_ports
+SCAN_PORTS_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+scan-ports: $(CHECK_NETLIST) tests/scan_ports/prove_scan_ports.py
+	@mkdir -p $(SCAN_PORTS_DIR)
+	@echo "scan-ports: $(CHECK_STAGE) netlist $(CHECK_NETLIST)"
+	python3 tests/scan_ports/prove_scan_ports.py $(SCAN_PORTS_LIBERTY) $(CHECK_NETLIST) $(SCAN_CHAINS) \
+	    > $(SCAN_PORTS_DIR)/proof.txt; status=$$?; cat $(SCAN_PORTS_DIR)/proof.txt; \
+	    if [ $$status -ne 0 ] || ! grep -q "^scan ports PASS" $(SCAN_PORTS_DIR)/proof.txt; then \
+	        echo "scan-ports FAIL (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Four-state reset check of the RTL
