@@ -87,6 +87,10 @@ if {$top eq "montijo_psp"} {
     read_rtl -top $top $sources
 }
 
+# A unit synthesized alone for a trial takes the unit constraints
+if {$top ne "montijo_psp"} {
+    set sdc_file constraints/unit_trial.sdc
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis aims at a late derate 5% beyond the constraints' own, which

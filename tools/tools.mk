@@ -191,3 +191,28 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	exit $$missing
+
+# ------------------------------------------------------------------------------
+# Unit trials
+# ------------------------------------------------------------------------------
+
+# Each pipeline unit synthesized alone at both speed grades, for the area of
+# faster arithmetic in the specification's rank table. Not part of the build.
+UNIT_TRIALS  = psp_accumulator psp_arctangent psp_unwrapper psp_phase_to_height psp_fusion psp_divider
+UNIT_PERIODS = 12.5 11.111
+UNIT_DIR     = build/units
+
+.PHONY: unit-trials
+
+unit-trials: tools/synth.tcl constraints/unit_trial.sdc $(RTL_SKY130)
+	@mkdir -p $(UNIT_DIR)
+	@rm -f $(UNIT_DIR)/areas.txt
+	@for unit in $(UNIT_TRIALS); do for period in $(UNIT_PERIODS); do \
+	    mkdir -p $(UNIT_DIR)/$$unit-$$period; \
+	    PIX_CLK_PERIOD=$$period $(SYNTH) $(CURDIR)/tools/synth.tcl sky130 $(abspath $(UNIT_DIR))/$$unit-$$period \
+	        $(ATAN_ITERATIONS) $(THREADS) $$unit 2> $(UNIT_DIR)/$$unit-$$period/synth.log \
+	        || { tail -5 $(UNIT_DIR)/$$unit-$$period/synth.log; exit 1; }; \
+	    printf "%-22s %7s ns  %s\n" $$unit $$period "$$(grep -h '^area\|^cells' $(UNIT_DIR)/$$unit-$$period/results.txt | tr '\n' ' ')" \
+	        >> $(UNIT_DIR)/areas.txt; \
+	done; done
+	cat $(UNIT_DIR)/areas.txt
