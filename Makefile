@@ -5,6 +5,11 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# Speed grades of the pixel clock. The layout is closed at 90 MHz, and the
+# constraints take that period unless PIX_CLK_PERIOD names another.
+GRADE_90_PERIOD = 11.111
+LAYOUT_PERIOD   = $(GRADE_90_PERIOD)
+
 include tools/tools.mk
 include eco/eco.mk
 include flow/flow.mk
@@ -13,12 +18,13 @@ include handoff/handoff.mk
 
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/montijo_psp.toml
+SIGNOFF_90     = signoff/montijo_psp_90.toml
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci lock function early signoff release clean check-supply-current \
-        supply-current-case eco-signoff
+        supply-current-case eco-signoff signoff-90 grade-90 rank-positions
 
 all: place
 
@@ -29,7 +35,7 @@ all: place
 test: ci
 
 ci: lock sim synth place check-floorplan check-memory-gates supply-current-case equiv-layout early \
-    function
+    scan-ports function
 	@echo "ci: every stage passed"
 
 lock:
@@ -51,13 +57,48 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 
 # Every result from the committed files, then the sign-off command and the
 # project's own checks on the routed layout
+# project's own checks on the routed layout, at both speed grades of the
+# one layout: 80 MHz (the block's configuration) and 90 MHz (the layout's own)
 signoff: gds synth-ihp check-floorplan check-clocks check-memory-gates
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
 	$(MAKE) paths
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) signoff-90
 	$(MAKE) check-supply-current
 	$(MAKE) eco-signoff
+
+# The 90 MHz grade: the design description at that period, then the whole
+# sign-off of the same layout
+GRADE_90_DESIGN = build/grade_90/design.json
+
+grade-90: $(GRADE_90_DESIGN)
+
+$(GRADE_90_DESIGN): design.json signoff/grade_design.py
+	@mkdir -p $(@D)
+	python3 signoff/grade_design.py design.json pix_clk $(GRADE_90_PERIOD) > $@
+
+signoff-90: $(GRADE_90_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_90) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_90
+	$(MAKE) rank-positions
+
+# Late endpoints of the routed layout at the 90 MHz grade, by rank position
+# (Specification, Section 4.4), from the 90 MHz sign-off's slow parasitics.
+# RANK_BASE may name another grade's listing to compare against.
+RANK_DIR  = build/rank
+RANK_BASE ?=
+
+rank-positions: $(FLOW_RESULTS)/final.odb
+	@mkdir -p $(RANK_DIR)
+	ENDPOINT_ODB=$(FLOW_RESULTS)/final.odb ENDPOINT_SPEF=$(SIGNOFF_OUT)/full_90/parasitics/ss_100C_1v60.spef \
+	    ENDPOINT_SDC=constraints/func.sdc PIX_CLK_PERIOD=$(GRADE_90_PERIOD) ENDPOINT_WITHIN=3.5 \
+	    ENDPOINT_OUT=$(RANK_DIR)/endpoints_90.txt FLOW_KIT=$(FLOW_KIT) \
+	    $(PNR) $(PNR_FLAGS) signoff/endpoint_slack.tcl > $(RANK_DIR)/endpoints_90.log 2>&1 \
+	    || { tail -5 $(RANK_DIR)/endpoints_90.log; exit 1; }
+	grep "^endpoint_slack" $(RANK_DIR)/endpoints_90.log
+	python3 signoff/rank_positions.py $(or $(RANK_BASE),$(RANK_DIR)/endpoints_90.txt) \
+	    $(if $(RANK_BASE),$(RANK_DIR)/endpoints_90.txt) > $(RANK_DIR)/positions_90.txt
+	cat $(RANK_DIR)/positions_90.txt
 
 # The trial metal-only ECO on the routed layout, signed off as a variant of
 # its own. It is a record of the stage and is not released.
@@ -67,8 +108,9 @@ eco-signoff: eco-synth eco-metal
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # Average current density of every supply segment and via, from the currents
-# that the sign-off's IR drop analysis writes
-SUPPLY_CURRENTS = $(SIGNOFF_OUT)/full/ir/VPWR.current.csv $(SIGNOFF_OUT)/full/ir/VGND.current.csv
+# that the sign-off's IR drop analysis writes, at the 90 MHz grade, whose
+# currents are the larger
+SUPPLY_CURRENTS = $(SIGNOFF_OUT)/full_90/ir/VPWR.current.csv $(SIGNOFF_OUT)/full_90/ir/VGND.current.csv
 
 check-supply-current:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -84,10 +126,11 @@ supply-current-case:
 	grep -q "^FAIL supply current: 1 segments or vias over" $(SIGNOFF_OUT)/supply_current_case.log
 	@echo "supply current check fails on tests/cases/supply_current_over_limit.csv, as it must"
 
-# The release bars on the layout that make signoff built, where nothing may
-# stay open
-release:
+# The release bars on the layout that make signoff built, at both grades,
+# where nothing may stay open
+release: $(GRADE_90_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release
+	$(SIGNOFF) run $(SIGNOFF_90) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release_90
 
 clean:
-	rm -rf build/synth build/ihp build/flow build/sim build/signoff build/eco
+	rm -rf build/synth build/ihp build/flow build/sim build/signoff build/eco build/grade_90

@@ -22,14 +22,16 @@ eco-synth:  $(ECO_DIR)/synth/montijo_psp.v $(ECO_DIR)/synth/equiv/pass
 
 # The copy is made afresh every time, and the patch must apply exactly (no
 # fuzz, no reversed hunks), so that a patch that no longer fits the checkout
-# stops the build. The design description is written last.
-$(ECO_DIR)/design.json: eco/$(ECO).patch eco/copy_design.py design.json $(ECO_INPUTS)
+# stops the build. The design description is written last, at the layout's
+# grade.
+$(ECO_DIR)/design.json: eco/$(ECO).patch eco/copy_design.py signoff/grade_design.py design.json $(ECO_INPUTS)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents $(ECO_INPUTS) $(ECO_SOURCE)
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    -d $(ECO_SOURCE) -i $(CURDIR)/eco/$(ECO).patch
-	python3 eco/copy_design.py design.json $(ECO_SOURCE) $(ECO_FOLDERS) > $@
+	python3 eco/copy_design.py design.json $(ECO_SOURCE) $(ECO_FOLDERS) > $(ECO_DIR)/design_80.json
+	python3 signoff/grade_design.py $(ECO_DIR)/design_80.json pix_clk $(LAYOUT_PERIOD) > $@
 
 # ------------------------------------------------------------------------------
 # Bench

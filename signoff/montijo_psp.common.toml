@@ -12,17 +12,8 @@
 [decks]
 density = true
 
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+# The modes, with the pixel clock period of each speed grade, and the power
+# goals of each grade stand in the grade's own configuration.
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -116,23 +107,3 @@ reason = "the running and pixel reset status levels, read in STATUS"
 [[goal]]
 figure = "ir_drop_pct"
 max    = 0.1
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Release 2.0 gates every memory clock pin, so the macros' clock energy
-# follows the port duties. The macro figure holds the 4 mW a macro that the
-# limits add (32.0 mW) beside the macros' own Liberty power, and the clock
-# figure gains only the twelve gates.
-[[goal]]
-figure = "macro_power_mw"
-max    = 39.0
-
-[[goal]]
-figure = "power_mw"
-max    = 59.0
-
-[[goal]]
-figure = "clock_power_mw"
-max    = 7.5

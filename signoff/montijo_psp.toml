@@ -1,6 +1,11 @@
 # ==============================================================================
-# montijo_psp.toml : sign-off configuration of the sky130 engine
+# montijo_psp.toml : sign-off configuration of the sky130 engine, 80 MHz grade
 # ==============================================================================
+
+# The layout is closed at the 90 MHz grade (montijo_psp_90.toml). This
+# configuration signs the same layout and database off at the requirements'
+# 80 MHz, and differs from that one only in the pixel clock period and the
+# power goals.
 
 include = ["signoff/montijo_psp.limits.toml", "signoff/montijo_psp.common.toml"]
 design  = "design.json"
@@ -9,6 +14,40 @@ design  = "design.json"
 synth = "build/synth/montijo_psp.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes of the 80 MHz grade
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { PIX_CLK_PERIOD = "12.5" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { PIX_CLK_PERIOD = "12.5" }
+
+# ------------------------------------------------------------------------------
+# Power goals of the 80 MHz grade
+# ------------------------------------------------------------------------------
+
+# At tt on the sustained workload. The macro figure holds the 4 mW a macro
+# that the limits add (32.0 mW) beside the macros' own Liberty power; the
+# clock figure holds the tree, the stage clock gates and the twelve memory
+# clock gates (Specification, Section 7).
+[[goal]]
+figure = "macro_power_mw"
+max    = 39.0
+
+[[goal]]
+figure = "power_mw"
+max    = 60.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 8.0
 
 # ------------------------------------------------------------------------------
 # Planted faults
@@ -99,3 +138,13 @@ patch   = "tests/cases/memory_clock_lead_lost.patch"
 command = "make check-clocks"
 says    = "memory clock lead under 0.15 ns at ss_100C_1v60"
 needs   = ["build/flow/7_detail_place.odb", "build/flow/7_detail_place.def"]
+
+# A chain head whose scan enable comes from functional logic would observe
+# its scan input in functional mode: the proof behind the scan ports' setup
+# exceptions must fail
+[[fault]]
+name    = "scan_enable_from_logic"
+build   = "python3 tests/cases/scan_enable_from_logic.py $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib build/flow/final.v"
+command = "make -o build/flow/final.odb -o build/flow/final.v scan-ports CHECK_NETLIST=build/flow/final.v"
+says    = "not from scan_en"
+needs   = ["build/flow/final.v"]

@@ -2,6 +2,9 @@
 # montijo_psp_eco.toml : sign-off configuration of the metal-only ECO
 # ==============================================================================
 
+# The trial variant is signed off at the 90 MHz grade, the layout's own. Its
+# design description is the patched copy's, at that grade's period.
+
 include = ["signoff/montijo_psp.limits.toml", "signoff/montijo_psp.common.toml"]
 name    = "montijo_psp-eco"
 design  = "build/eco/id_revision/design.json"
@@ -10,6 +13,32 @@ design  = "build/eco/id_revision/design.json"
 synth = "build/eco/id_revision/synth/montijo_psp.v"
 def   = "build/eco/id_revision/flow/final.def"
 gds   = "build/eco/id_revision/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes and power goals of the 90 MHz grade, the layout's own
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { PIX_CLK_PERIOD = "11.111" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { PIX_CLK_PERIOD = "11.111" }
+
+[[goal]]
+figure = "macro_power_mw"
+max    = 39.5
+
+[[goal]]
+figure = "power_mw"
+max    = 64.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 9.0
 
 # ------------------------------------------------------------------------------
 # Frozen layout
