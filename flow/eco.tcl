@@ -36,25 +36,14 @@ proc open_items {} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock trim on extracted wires
+# Extracted routed wires
 # ------------------------------------------------------------------------------
 
+# Release 2.0 trimmed the clock here with delay chains ahead of the earliest
+# register groups. At the 90 MHz grade the trim gained no setup slack and
+# cost 0.05 ns of hold at ff, so the routed tree stands as built.
 extract_corners eco_0
 report_clock_tree_summary "routed" $reports_dir/routed_clocks.txt
-
-global_route -start_incremental
-source $flow_dir/clock_trim.tcl
-detailed_placement
-global_route -end_incremental
-
-detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer    $top_signal_layer \
-    -droute_end_iter      $route_end_iteration \
-    -output_drc           $reports_dir/eco_drc.rpt \
-    -verbose 1
-extract_corners eco_trim
-report_clock_tree_summary "trimmed" $reports_dir/trim_clocks.txt
 
 # ------------------------------------------------------------------------------
 # Repair and incremental route

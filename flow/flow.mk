@@ -113,7 +113,7 @@ $(FLOW_RESULTS)/10_detail_route.odb: flow/detail_route.tcl $(FLOW_STAGE) $(FLOW_
 	$(call pnr_stage,detail_route,10_detail_route)
 	grep "Number of violations" $(FLOW_LOGS)/10_detail_route.log | tail -1
 
-$(FLOW_RESULTS)/11_eco.odb: flow/eco.tcl flow/clock_trim.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/10_detail_route.odb
+$(FLOW_RESULTS)/11_eco.odb: flow/eco.tcl flow/supply.tcl $(FLOW_ROUTED) $(FLOW_RESULTS)/10_detail_route.odb
 	$(call pnr_stage,eco,11_eco)
 	grep "^limit violations\|^eco" $(FLOW_LOGS)/11_eco.log
 

@@ -233,10 +233,6 @@ set pad_chains {
     {sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s50_1}
 }
 
-# On the routed wires, register groups that start more than this before the
-# latest register of pix_clk get a delay chain of their own
-set clock_trim_spread   0.22
-
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
