@@ -6,6 +6,10 @@ HANDOFF_DIR     = build/handoff
 HANDOFF_RUN     = $(HANDOFF_DIR)/run
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   = func shift
+# Speed grades of the constraints, in MHz, and the pixel clock period of each
+HANDOFF_GRADES  = 80 90
+HANDOFF_PERIOD_80 = 12.5
+HANDOFF_PERIOD_90 = $(GRADE_90_PERIOD)
 
 # The routed database once it exists, else the placed one
 ROUTED_DB          ?= $(FLOW_RESULTS)/final.odb
@@ -21,7 +25,7 @@ HANDOFF_VIEWS = \
     $(HANDOFF_DIR)/montijo_psp.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/montijo_psp.$(corner).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/montijo_psp.$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/montijo_psp.$(mode).sdc) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/montijo_psp.$(mode)_$(grade).sdc)) \
     $(HANDOFF_DIR)/montijo_psp.pins \
     $(HANDOFF_DIR)/montijo_psp.ihp.v
 
@@ -78,9 +82,16 @@ $(HANDOFF_DIR)/montijo_psp.%.lib $(HANDOFF_DIR)/montijo_psp.%.spef: \
 # Constraints by mode
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/montijo_psp.%.sdc: handoff/constraints.tcl flow/settings.tcl constraints/%.sdc $(HANDOFF_DB) \
-                                  $(HANDOFF_SOURCES)
-	$(call handoff_session,constraints,constraints_$*,HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
+# One file a mode and grade, with the grade's pixel clock period
+$(HANDOFF_DIR)/montijo_psp.%_80.sdc: handoff/constraints.tcl flow/settings.tcl constraints/%.sdc $(HANDOFF_DB) \
+                                     $(HANDOFF_SOURCES)
+	$(call handoff_session,constraints,constraints_$*_80,PIX_CLK_PERIOD=$(HANDOFF_PERIOD_80) \
+	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
+
+$(HANDOFF_DIR)/montijo_psp.%_90.sdc: handoff/constraints.tcl flow/settings.tcl constraints/%.sdc $(HANDOFF_DB) \
+                                     $(HANDOFF_SOURCES)
+	$(call handoff_session,constraints,constraints_$*_90,PIX_CLK_PERIOD=$(HANDOFF_PERIOD_90) \
+	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
 
 # ------------------------------------------------------------------------------
 # GDS, pin order and IHP reference
@@ -107,18 +118,26 @@ $(HANDOFF_DIR)/montijo_psp.ihp.v: $(HANDOFF_IHP) $(HANDOFF_SOURCES)
 
 .PHONY: paths
 
-paths: $(HANDOFF_RUN)/setup_ss_100C_1v60.txt $(HANDOFF_RUN)/hold_ff_n40C_1v95.txt \
-       $(HANDOFF_RUN)/functional_ss_100C_1v60.txt
-	@head -6 $(wordlist 1,2,$^)
-	@sed -n '/^group/,/^$$/p' $(word 3,$^)
+paths: $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_RUN)/setup_$(grade)_ss_100C_1v60.txt) \
+       $(HANDOFF_RUN)/hold_ff_n40C_1v95.txt \
+       $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_RUN)/functional_$(grade)_ss_100C_1v60.txt)
+	@for file in $(filter %.txt,$^); do case $$file in \
+	    */functional_*) echo "== $$file"; sed -n '/^group/,/^$$/p' $$file;; \
+	    *) echo "== $$file"; head -6 $$file;; esac; done
 
-# The setup run also writes the worst register and memory paths by group
-$(HANDOFF_RUN)/setup_%.txt $(HANDOFF_RUN)/functional_%.txt: handoff/paths.tcl constraints/func.sdc \
-                                                            $(HANDOFF_DIR)/montijo_psp.%.spef
-	$(call handoff_session,paths,setup_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=max \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$(HANDOFF_RUN)/setup_$*.txt \
-	    HANDOFF_FUNCTIONAL_OUT=$(HANDOFF_RUN)/functional_$*.txt)
+# The setup run of a grade also writes the worst register and memory paths
+# by group. $(1) grade, $(2) its pixel clock period
+define grade_paths
+$(HANDOFF_RUN)/setup_$(1)_%.txt $(HANDOFF_RUN)/functional_$(1)_%.txt: handoff/paths.tcl constraints/func.sdc \
+                                                                    $(HANDOFF_DIR)/montijo_psp.%.spef
+	$$(call handoff_session,paths,setup_$(1)_$$*,PIX_CLK_PERIOD=$(2) HANDOFF_CORNER=$$* HANDOFF_CHECK=max \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$$*.spef HANDOFF_OUT=$(HANDOFF_RUN)/setup_$(1)_$$*.txt \
+	    HANDOFF_FUNCTIONAL_OUT=$(HANDOFF_RUN)/functional_$(1)_$$*.txt)
+endef
+$(eval $(call grade_paths,80,$(HANDOFF_PERIOD_80)))
+$(eval $(call grade_paths,90,$(HANDOFF_PERIOD_90)))
 
+# Hold does not follow the period
 $(HANDOFF_RUN)/hold_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)/montijo_psp.%.spef
 	$(call handoff_session,paths,hold_$*,HANDOFF_CORNER=$* HANDOFF_CHECK=min HANDOFF_SPEF=$(HANDOFF_DIR)/montijo_psp.$*.spef HANDOFF_OUT=$@)
 
