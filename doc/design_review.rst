@@ -16,7 +16,11 @@ metal-only ECO stage of release 1.1 were reviewed in the same way before
 they were built, against the requirements, the release 1.0 project and the
 sign-off command's documentation. The memory clock gating of release 2.0 was
 reviewed in the same way before it was built, against the requirements, the
-whole plan and the release 1.1 project.
+whole plan and the release 1.1 project. The 90 MHz speed grade of release 3.0
+was reviewed against the requirements, the whole plan, the specification's
+limits, the release 2.0 project and a sign-off run of release 2.0 at 80 MHz,
+for the timing of each path class in each mode at both grades, the rank
+count and latency, area and power.
 
 2. Plan review
 ==============
@@ -343,3 +347,74 @@ cycle of 6 in each lane, about 6.0 mW of macro clock energy left and about
 One minor note was not counted as a finding. The twelve gates can only add
 to ``clock_power_mw`` (about 0.05 mW), so its goal is 7.5 mW and not the
 7.2 mW of release 1.1 (Specification, Section 5.4).
+
+6. Release 3.0 review
+=====================
+
+The findings on the 90 MHz speed grade are given in the following table.
+The review also checked the grade's arithmetic (1.389 ns a full cycle,
+0.694 ns a half period, 10,986 lines per second), the SRAM reads, the memory
+gate enables, the stream and APB ports, the crossings and reset recovery, hold
+at ff and the memory clock lead bounds, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 22
+     - The limits budget the scan outputs at 10 ns in ``func`` as well as the
+       scan inputs. The seven pixel-chain outputs had +0.83 to +0.93 ns at ss
+       in release 2.0, about -0.5 ns at 11.111 ns, so the 90 MHz sign-off
+       would fail its port budgets with every register path closed.
+     - serious
+     - In ``func`` the setup checks from every scan input and to every scan
+       output are false paths, kept in ``shift`` and for hold, with the
+       budgets unchanged. The reason, that a scan input reaches only a chain
+       head's scan data pin whose scan enable comes from ``scan_en`` alone
+       and that each scan output is driven by a chain tail, is proved on the
+       layout netlist (Specification, Section 7.4).
+     - The scan-port proof on the routed netlist in every sign-off and on
+       the placed one in CI, seen to fail on a chain head whose scan enable
+       comes from its data (``scan_enable_from_logic``), and the port items
+       of both grades' sign-offs (Run 032).
+   * - 23
+     - Every arctangent iteration stage, the divider, the fusion's weighted
+       height and sum, the unwrapper's scaled beat, the height stage's first
+       rank and quadratic term and the accumulator's sums are short of the
+       1.389 ns that the grade takes, and the eleven result ranks cannot
+       cover them.
+     - serious
+     - A table of each short rank position's deficit at 90 MHz, with the
+       area and depth of each way to close it, comes first. Synthesis at the
+       grade's period builds faster adders and products in every position
+       for about 6,000 um2, which closes all 22 positions without moving a
+       rank; no rank is moved and the RTL is unchanged (Specification,
+       Section 4.4).
+     - The rank table from the release 2.0 layout at 90 MHz (Run 031), the
+       locked bench at 44 cycles on every run, and the 90 MHz sign-off
+       (Run 032).
+   * - 24
+     - Nine one-iteration arctangent ranks a lane would add about 650 scan
+       flip-flops (17,000 um2), past the floorplan check's 47.5% of the core
+       less the macros, in an outline that may not grow.
+     - serious
+     - The rank table carries each fix's area. The chosen set adds about
+       5,700 um2 at placement, and the utilization is reported against the
+       45% target (Specification, Sections 4.4 and 8.1).
+     - The floorplan check on the 3.0 placement: 45.9% (Run 032), and the
+       same measure on the final layout against release 2.0's.
+   * - 25
+     - Ranks moved from the result registers to stages that load 1 cycle in
+       4 or every cycle would add the clock load of some 250 flip-flops, so
+       the clock goal of release 2.0 scaled by the clock would not hold.
+     - serious
+     - The specification derives both grades' power from the netlist of
+       release 3.0, its ranks, widths and duties, and the goals are 60.0,
+       39.0 and 8.0 mW at 80 MHz and 64.0, 39.5 and 9.0 mW at 90 MHz
+       (Specification, Section 5.4).
+     - Both grades' power goals in their sign-offs (Run 032).

@@ -10,7 +10,7 @@ inspection camera. The frame store replays each sensor line as 32 passes of
 256 beats. Each beat carries one even and one odd pixel. Lane 0 takes the even
 pixels and lane 1 the odd ones, one pixel a cycle each, so a line takes
 32 x 256 = 8,192 pixel clocks and leaves as 256 beats of fused heights
-(9,766 lines per second at 80 MHz).
+(9,766 lines per second at 80 MHz, 10,986 at 90 MHz).
 
 The engine is one flat hard block, ``montijo_psp``, with eight
 256 x 32 SRAM macros. The same RTL synthesizes on IHP SG13G2 as the
@@ -21,7 +21,9 @@ The main figures are given in the following table.
 ============================  ==============================================
 Figure                        Value
 ============================  ==============================================
-Pixel clock                   80 MHz (``pix_clk``)
+Pixel clock                   ``pix_clk``, two speed grades of one layout
+                              (release 3.0): 90 MHz, the layout's own, and
+                              80 MHz
 APB clock                     40 MHz (``pclk``), asynchronous
 Pixels per line               512, two lanes of 256
 Passes per line               32 (4 views x 2 fringe periods x 4 steps)
@@ -281,7 +283,92 @@ latency (bound 48)                          44
 
 The units need 30 of the lane's 41 ranks. The rest hold the narrow result
 after the divider, where they cost the least, and closure may move them to
-any stage that needs time. The total never changes.
+any stage that needs time. The total never changes. Release 3.0 moves none
+of them (Section 4.4).
+
+4.4 Speed grades
+----------------
+
+From release 3.0 one layout signs off at two grades of ``pix_clk``: 90 MHz
+(11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns). The
+latency stays 44 cycles and a line 8,192 cycles at both. The 90 MHz grade
+takes 1.389 ns from every full-cycle path and 0.694 ns from the half-period
+memory reads.
+
+The short rank positions of release 2.0 at 90 MHz are given in the
+following table. They come from the routed 2.0 layout with the slow-corner
+parasitics of its sign-off, timed at 11.111 ns with the 2.0 constraints
+(Run 031). Both lanes count as one position, the rank is the lane's rank of
+Section 4.3, and the depth is the number of combinational cells on the
+position's worst path. 258 register ends in 22 positions are short, besides
+the scan ports (Section 7.4). The last two columns give the same positions
+in the release 3.0 layout at 90 MHz (Run 031; Run 032 for the release).
+
+==========================  ====  ==========  ====  =====  ==========  =====
+Position                    Rank  2.0 slack   Ends  Depth  3.0 slack   Depth
+==========================  ====  ==========  ====  =====  ==========  =====
+fusion weighted height      19    -0.738 ns   9     23     +1.284 ns   22
+unwrapper scaled beat       14    -0.642      23    26     +1.055      26
+arctangent stage 9          12    -0.630      6     19     +1.523      16
+divider stage 0             21    -0.600      3     22     +1.454      19
+divider stage 8             29    -0.547      2     19     +1.243      18
+arctangent stage 4          7     -0.544      36    34     +1.369      26
+arctangent stage 6          9     -0.519      30    29     +1.373      25
+arctangent stage 5          8     -0.515      30    33     +1.311      23
+height first rank           16    -0.475      38    20     +1.030      23
+fusion weighted sum         20    -0.466      4     29     +1.513      24
+arctangent stage 7          10    -0.418      9     24     +1.358      21
+arctangent stage 2          5     -0.382      15    32     +1.212      24
+height quadratic term       17    -0.368      7     21     +1.385      21
+arctangent stage 3          6     -0.313      12    27     +1.638      34
+divider stage 7             28    -0.291      7     20     +1.431      20
+arctangent stage 8          11    -0.234      7     29     +1.454      21
+accumulator sums            2     -0.227      3     19     +1.185      19
+arctangent stage 1          4     -0.209      9     33     +1.525      26
+divider stage 1             22    -0.176      4     22     +1.494      19
+divider stage 5             26    -0.075      2     21     +1.808      20
+divider stage 3             24    -0.014      1     18     +1.347      21
+divider stage 6             27    -0.007      1     19     +1.391      19
+==========================  ====  ==========  ====  =====  ==========  =====
+
+Each position can be closed in one of two ways, whose costs are given in the
+following table. A moved rank cuts the position's path in two and frees a
+result rank of 24 bits a lane. Its width is that of the values at the cut,
+from the registers on either side, so the area is an estimate at 26.3 um2 a
+scan flip-flop. Faster arithmetic was tried by synthesizing each unit alone
+at both periods (``make unit-trials``, Run 031) and then the whole block.
+
+==================================  ========================  ===========================  ============
+Way                                 Positions                 Area, both lanes             Depth
+==================================  ========================  ===========================  ============
+rank moved into an arctangent       one stage each            60 - 24 bits: about          about half
+stage, between its iterations                                 1,900 um2 a rank
+rank moved into the divider,        one stage each            32 - 24 bits: about          about half
+between its quotient steps                                    400 um2 a rank
+rank moved into the height's        height first rank         about 98 - 24 bits:          about half
+products                                                      about 3,900 um2
+rank moved into the scaled beat,    one position each         about 54, 30 and 36 - 24     about half
+weighted height or weighted sum                               bits: 1,600, 300, 600 um2
+faster arithmetic by synthesis at   every position            arctangent 2,560, height     0 to 8 cells
+the grade's period                                            600, unwrapper 350, fusion   fewer (table
+                                                              and divider 300,             above)
+                                                              accumulator 20 um2 (units
+                                                              alone); 5,974 um2 for the
+                                                              block, 5,703 um2 placed
+==================================  ========================  ===========================  ============
+
+Ranks alone cannot close the grade: 22 positions are short and 11 ranks are
+free, and the nine arctangent stages alone would take nine of them for
+about 17,000 um2, past the area budget (Section 8.1). Synthesis at the
+grade's period builds every adder, comparison and product of the short
+positions as a faster structure, for about 5,700 um2 at placement, and
+closes all of them with more than 1 ns to spare. The chosen set is
+therefore faster arithmetic alone: the RTL is unchanged from release 2.0, no
+rank moves, and no value, pass, memory address or order of memory accesses
+changes. The arctangent's stage 3 path is longer in cells but faster, since
+synthesis built it from smaller, faster cells. The worst functional end of
+release 3.0 at 90 MHz is the unwrapper's scaled beat, from the working copy
+of RATIO into the product (Run 032).
 
 5. Memories
 ===========
@@ -439,6 +526,37 @@ energy on an edge without an access as on one with an access, so a macro
 that draws less on such an edge would save less from the gates than the
 table shows.
 
+Release 3.0 keeps the ranks, widths and duties of release 2.0: no rank
+moves (Section 4.4), the netlist has the same 4,940 flip-flops behind the
+same clock gates, and only the logic between them is built faster, with
+about 2% more cell area. Its power at tt on the sustained workload is
+derived from release 2.0 (Run 030) in the following table. Every part but
+the macros' allowance and leakage scales with the clock. The clock network
+loses the 38 delay cells of the clock trim, which release 3.0 leaves out
+(Section 8.6), and keeps its flip-flops and gates, so it is taken as
+release 2.0's at 80 MHz. The other logic gains about 3% for the faster
+arithmetic. The goals carry the margin that the plan set for moved ranks
+(about 0.3 mW of clock power at 80 MHz), which release 3.0 does not use.
+
+=====================================  ==========  =========  ========  =========  ========
+Part, mW                               2.0 at 80   3.0 at 80  goal      3.0 at 90  goal
+=====================================  ==========  =========  ========  =========  ========
+macros' own Liberty power              6.0         6.0                  6.8
+macro allowance of the limits          32.0        32.0                 32.0
+``macro_power_mw``                     38.0        38.0       39.0      38.8       39.5
+``clock_power_mw`` (clock network)     7.3         7.3        8.0       8.2        9.0
+other logic                            12.7        13.1                 14.7
+``power_mw``                           58.0        58.4       60.0      61.7       64.0
+=====================================  ==========  =========  ========  =========  ========
+
+The sign-offs of the release 3.0 layout measure 38.0 mW for
+``macro_power_mw``, 7.5 mW for ``clock_power_mw`` and 58.3 mW for
+``power_mw`` at 80 MHz, and 38.7, 8.4 and 61.4 mW at 90 MHz (Run 031;
+Run 032 for the release). The clock network reads 0.2 mW over the
+derivation at both grades, although its tree has 674 buffers against 708 in
+release 2.0; the cause was not traced. These figures rest on the typical-only view of
+the macro and are estimates.
+
 6. Sequencer and framing
 ========================
 
@@ -515,14 +633,18 @@ memory writes and give no output, unless they belong to pass 31.
 ----------
 
 The clocks are given in the following table. Uncertainty is 0.4 ns for setup
-and 0.05 ns for hold in every mode.
+and 0.05 ns for hold in every mode. From release 3.0 the constraints take the
+pixel clock period of the speed grade from ``PIX_CLK_PERIOD``: 11.111 ns at
+90 MHz, the layout's own grade and the default, or 12.5 ns at 80 MHz. The
+external delays stay the same in nanoseconds at both grades.
 
-===========  ===========  ============================  =======
-Clock        Port         ``func``                      ``shift``
-===========  ===========  ============================  =======
-``pix_clk``  ``pix_clk``  12.5 ns                       40 ns
-``pclk``     ``pclk``     25 ns, asynchronous           40 ns
-===========  ===========  ============================  =======
+===========  ===========  ====================================  =======
+Clock        Port         ``func``                              ``shift``
+===========  ===========  ====================================  =======
+``pix_clk``  ``pix_clk``  11.111 ns (90 MHz) or 12.5 ns         40 ns
+                          (80 MHz)
+``pclk``     ``pclk``     25 ns, asynchronous                   40 ns
+===========  ===========  ====================================  =======
 
 7.2 Resets
 ----------
@@ -550,8 +672,9 @@ sent to the pixel domain and apply from the next line.
 
 The crossings are given in the following table. Each uses
 ``psp_synchronizer`` (two flip-flops) and is bounded by
-``set_max_delay -ignore_clock_latency`` of 12.5 ns with
-``set_false_path -hold``.
+``set_max_delay -ignore_clock_latency`` of one pixel period of the grade
+(11.111 ns at 90 MHz, 12.5 ns at 80 MHz), in both modes, with
+``set_false_path -hold``. The reset inputs take the same bound.
 
 ==================  ===========  ==============================================================
 Crossing            Direction    Scheme
@@ -603,6 +726,32 @@ crosses clocks. Scan flip-flops are swapped in after the floorplan, and the
 chains are stitched by location after the first global placement. No chain
 ends on a synchronizer's first stage.
 
+The limits budget the scan ports at 10 ns outside in ``func`` as in
+``shift``. At 11.111 ns a 10 ns input delay, 0.4 ns of uncertainty and a
+scan flip-flop's 0.92 ns scan-data setup at ss exceed the period with no wire
+at all, and the scan outputs of release 2.0 would miss by about 0.5 ns.
+From release 3.0 the functional constraints therefore take out the setup
+checks from every scan input and to every scan output, with these reasons.
+In ``func`` ``scan_en`` is held at 0, so a scan input reaches only the scan
+data pin of its chain head, which the flip-flop's multiplexer leaves
+unobserved, and a scan output carries the state of its chain's tail, which
+the tester reads only in ``shift``. The budgets stay as the limits give
+them, ``shift`` times the scan ports' setup as before, and hold is timed in
+both modes. Dedicated registers at the scan ports were the other way; they
+would add eight flip-flops to the chains and change the scan shift test for
+no functional gain, so they were not taken.
+
+The reasons are proved on the layout's netlist by the project's scan-port
+check: through buffers, inverters and delay cells, and with antenna diodes
+left out, each scan input reaches exactly one pin, the scan data pin of a
+scan flip-flop; that head's scan enable comes from ``scan_en`` alone, with an
+even number of inversions; and from the head, each flip-flop's output reaches
+the scan data pin of exactly one further scan flip-flop, whose scan enable
+comes from ``scan_en`` alone, until the walk ends at the scan output of the
+same number. The check runs on the routed netlist in every sign-off and on
+the placed one in CI, and fails on a chain head whose scan enable is taken
+from its own data net (``scan_enable_from_logic``).
+
 8. Floorplan and clocking
 =========================
 
@@ -637,6 +786,22 @@ full placement. The core area is then 276,018 / 0.45 + 1,525,700 =
 layout of release 1.0 holds 290,297 um2 of standard cells in that outline
 (Run 018), and that of release 1.1 holds 294,226 um2, of which 3,844 um2
 are spare cells (Run 027).
+
+Release 3.0 keeps the outline, so the faster arithmetic of the 90 MHz grade
+has an area budget of 15,500 um2 over release 2.0. The floorplan check
+measures the standard cells without taps and fill against the core less the
+macros (613,570 um2), within 45 plus or minus 2.5%. At placement, where
+release 2.0 had 275,953 um2 (45.0%), release 3.0 has 281,656 um2 (45.9%,
+5,703 um2 more), spares and the repairs of placement included. The same
+measure on the final layouts, with the clock tree, hold buffers, antenna
+diodes and the sizing after the tree, gives 296,090 um2 (48.3%) for
+release 2.0 and 309,123 um2 (50.4%) for release 3.0, 13,033 um2 more, so
+the budget holds at both stages (Run 031). Of the growth after placement,
+about 7,000 um2 comes from the sizing of the repair at global route, which
+sizes all cells together when an end lies within its margin. The budget's
+bound of about 291,400 um2 is held as a difference from release 2.0:
+read as an absolute bound on the final layout, release 2.0 itself
+(296,090 um2) would be over it.
 
 8.3 Macros
 ----------
@@ -747,6 +912,21 @@ tightest area reads 119.6% against 118.2% and the share of the die over
 placement drew the enable logic towards the mouths and raised the centre
 mouth to 62.4%, so the tree places them.
 
+Release 3.0 places about 2% more cell area in the same outline (Section
+8.2). Over the same ten placement draws as release 2.0, the mean usage of
+the mouths at the first global route is 55.1, 61.8 and 52.0% against 55.9,
+60.4 and 50.6%, the tightest area reads 122.9% against 119.6%, and the share
+of the die over 100% is 3.3% against 2.3% (Run 031). The lane 0 mouth is
+lower; the centre and lane 1 mouths and the tightest area are higher by
+about one standard error of the paired differences (1.4, 1.7 and 2.2
+points), and the share over 100% by 1.6 standard errors (0.6 points), so
+the mouths are not shown to be no worse than in release 2.0. A synthesis
+aimed 5% less tightly, with 1,300 um2 less cell area, did not lower them
+(lane 1 53.7%, tightest 124.2%, die over 100% 3.1%) and left one draw
+0.95 ns short at global route, so it was not taken. The global routes of
+the ten draws end with 0 to 5 tracks of overflow (13 in all), as those of
+release 2.0 do (0 to 5, 12 in all), and the flow's own draw with none.
+
 SRAM clock pins may arrive up to 0.5 ns before the capture registers, which
 helps the half-period reads. More would run into the macro model's output
 hold of 1 ns after the rising edge, which its Liberty does not time, so the
@@ -769,6 +949,16 @@ registers are lifted gets a chain too when its lead comes within 0.1 ns of
 the 0.5 ns limit. In release 2.0, 38 register groups are trimmed with one
 cell each, and the skew at ss is 0.227 ns (0.340 ns before the trim, Run
 028).
+
+Release 3.0 leaves the trim out. Skew is a means and not a target, and at
+90 MHz the trimmed layout had the same worst setup slack at ss as the
+untrimmed one (+1.031 ns in both) and 0.05 ns less hold at ff (+0.051
+against +0.102 ns), so the routed tree stands as built (Run 031). Its
+insertion delay at ss is 3.1 ns, as in release 2.0. The sign-off's
+``clock_skew_ns`` and the project's clock check measure skew differently:
+the sign-off's figure reads 0.394 ns for release 3.0 (0.303 ns in release
+2.0), and the project's check gives the spread of the register arrivals at
+each corner (Run 032).
 
 8.7 Spare cells
 ---------------
@@ -844,35 +1034,54 @@ replace.
 ==========
 
 The timing budgets at ss, 1.60 V, 100 C with 5% OCV, 10% on the SRAM views
-and scan flip-flops in place are given in the following table.
+and scan flip-flops in place are given in the following table, at both
+speed grades. The external delays are the same in nanoseconds at both.
 
-=================================  ============================================================
-Path                               Budget
-=================================  ============================================================
-register to register, ``pix_clk``  12.5 ns less 0.4 ns uncertainty and derates
-SRAM read to capture register      6.25 ns half period. Access is taken as 2.2 times the
-                                   typical figure (about 1.1 ns), which leaves about 4.1 ns.
-                                   This is an estimate on a typical-only model.
-sample and coefficient inputs      5.0 ns outside, a buffer and the slice register inside
-height outputs                     6.0 ns outside, slice register and one output buffer
-``m_height_tready``                6.0 ns outside, into the slice and the advance register
-``s_*_tready`` outputs             5.0 ns outside, from a register
-APB inputs and outputs             10 ns outside each way of 25 ns, registered both ways
-scan ports in ``shift``            10 ns outside each way of 40 ns
-clock-domain crossings             at most 12.5 ns
-memory clock gate enable           12.5 ns from the issue registers to the gate, less its setup,
-                                   0.4 ns uncertainty and derates. The gate's clock is earlier
-                                   than the macro pin by the gate's delay, and the pin 0.25 ns
-                                   ahead of the registers. No timing exception.
-=================================  ============================================================
+=================================  =========================  =========================
+Path                               80 MHz                     90 MHz
+=================================  =========================  =========================
+register to register, ``pix_clk``  12.5 ns less 0.4 ns        11.111 ns less 0.4 ns
+                                   uncertainty and derates    uncertainty and derates
+SRAM read to capture register      6.25 ns half period        5.556 ns half period
+                                   (access about 2.2 times    (the same access, about
+                                   the typical 1.1 ns: about  3.4 ns left)
+                                   4.1 ns left)
+sample and coefficient inputs      5.0 ns outside, a buffer   the same; 5.7 ns inside
+                                   and the slice register
+                                   inside
+height outputs                     6.0 ns outside, slice      the same; 4.7 ns inside
+                                   register and one output
+                                   buffer
+``m_height_tready``                6.0 ns outside, into the   the same
+                                   slice and the advance
+                                   register
+``s_*_tready`` outputs             5.0 ns outside, from a     the same
+                                   register
+APB inputs and outputs             10 ns outside each way of  the same (``pclk`` stays
+                                   25 ns, registered both     40 MHz)
+                                   ways
+scan ports in ``shift``            10 ns outside each way of  the same
+                                   40 ns
+scan ports in ``func``             10 ns outside; setup not   the same
+                                   timed (Section 7.4), hold
+                                   timed
+clock-domain crossings and reset   at most 12.5 ns            at most 11.111 ns
+inputs
+memory clock gate enable           12.5 ns from the issue     11.111 ns, the same way
+                                   registers to the gate,
+                                   less its setup, 0.4 ns
+                                   uncertainty and derates.
+                                   No timing exception.
+=================================  =========================  =========================
 
-The worst memory clock gate enable path of release 2.0 has 3.39 ns of
-slack at ss, from the height slice's ready register to the port 0 gate of
-lane 0's weighted-sum memory (Run 030).
+The memory figures rest on the typical-only view of the macro and are
+estimates. At 90 MHz the memory reads keep about 4.6 ns of slack at ss in
+the sign-off's timing and the memory clock gate enables 3.9 ns, against
+5.3 and 5.3 ns at 80 MHz (Run 031).
 
 Power is planned at 32 mW for the SRAMs (4 mW each) and about 30 mW of logic
 at the typical corner. Static IR drop must stay within 3% on each rail. The
-power goals of release 2.0 are given in Section 5.4.
+power goals of release 3.0 at both grades are given in Section 5.4.
 
 10. Reference build
 ===================
@@ -881,8 +1090,9 @@ Kit content stands only in the memory and clock-gate wrappers (``rtl/sky130``
 and ``rtl/ihp``) and in the constraints. On IHP the memory wrappers map to
 RM_IHPSG13_2P_256x32_c2_bm_bist and the clock gate to sg13g2_slgcp_1, so
 the reference carries the same twelve memory clock gates. The IHP
-reference is synthesized at the same clocks, proved equal to the RTL and
-simulated on the sustained workload. Its height stream must equal that of the
+reference is synthesized at the 80 MHz grade's clocks, proved equal to the
+RTL and simulated on the sustained workload. The comparison is functional,
+so one reference serves both grades of release 3.0. Its height stream must equal that of the
 routed sky130 netlist bit for bit.
 
 11. Verification
@@ -994,6 +1204,8 @@ Check                  Content
 =====================  =======================================================================
 scan shift             a pattern shifted through each of the eight chains of the layout's
                        netlist, checked for length and content at ``scan_out``
+scan ports             from release 3.0, the proof behind the functional mode's scan port
+                       exceptions on the layout's netlist (Section 7.4)
 four-state reset       the RTL in four states, with no control output unknown after either
                        reset
 IHP comparison         the bench's ``workload`` run on the routed sky130 netlist, once as it
@@ -1030,7 +1242,9 @@ alone fails ``framing`` (Run 022). So are the wrapper assertions of
 Section 5.3. A port-1 gate enable one cycle late in the sine and cosine
 memories (``memory_gate_enable_late``), and a read of the sums memory at the
 address being written in that cycle (``read_meets_write``), each fail the
-bench (Run 030). The IHP comparison repeats the workload with WEIGHT at its
+bench (Run 030). A chain head whose scan enable is taken from its own data
+net fails the scan-port check (``scan_enable_from_logic``, Run 032). The IHP
+comparison repeats the workload with WEIGHT at its
 reset value, since a random SHIFT of 11 keeps every confidence under 128,
 and it reports the height bits that never change in the compared beats. None
 stays fixed (Run 020).
