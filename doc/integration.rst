@@ -10,7 +10,10 @@ it is one flat hard block, ``montijo_psp``, built from sky130_fd_sc_hd cells
 and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros. The block keeps the
 ports, pin order and latency of the IHP SG13G2 part, so the stripe fabric
 connects to it unchanged. What each port carries is given in the Interface,
-Section 1.
+Section 1. From release 3.0 one layout serves two speed grades of the pixel
+clock, 90 MHz and 80 MHz, each signed off on its own (Specification,
+Section 4.4). The chip picks the grade by the clock it drives and by the
+grade's constraints and Liberty figures; nothing in the block changes.
 
 The main physical figures are given in the following table.
 
@@ -78,7 +81,8 @@ block ends at a synchronizer.
 =============  ============================  ===========  ===========
 Pin            Use                           ``func``     ``shift``
 =============  ============================  ===========  ===========
-``pix_clk``    pixel clock, streams          80 MHz       25 MHz
+``pix_clk``    pixel clock, streams          90 or 80     25 MHz
+                                             MHz
 ``pclk``       APB clock                     40 MHz       25 MHz
 ``pix_rst_n``  pixel reset, active low       any time     held high
 ``presetn``    APB reset, active low         any time     held high
@@ -101,20 +105,30 @@ of its port (Specification, Section 5.2). The chip sees no new port, pin or
 clock, and ``test_mode`` does not open these gates.
 
 The block's insertion delay, the mean clock arrival at its registers, is
-given in the following table from the release 2.0 sign-off (Run 030), with
-release 1.1 (Run 027) beside it. The stripe fabric balances its own clock
+given in the following table from the release 3.0 sign-off (Run 032), with
+release 2.0 (Run 030) beside it. It is the same at both grades. The stripe fabric balances its own clock
 against these figures, and the port budgets of Section 5 count from the
 same mean arrival. The Liberty views of Section 6 carry the latency and the
 checks at each pin.
 
 ==============  ===============  ===============  ===============  ===============
 Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk``, ns  ``pclk``, ns
-                release 2.0      release 2.0      release 1.1      release 1.1
+                release 3.0      release 3.0      release 2.0      release 2.0
 ==============  ===============  ===============  ===============  ===============
-ss_100C_1v60    3.118            1.177            2.813            1.085
-tt_025C_1v80    1.713            0.651            1.545            0.604
-ff_n40C_1v95    1.129            0.436            1.016            0.405
+ss_100C_1v60    3.107            1.759            3.118            1.177
+tt_025C_1v80    1.703            0.981            1.713            0.651
+ff_n40C_1v95    1.120            0.649            1.129            0.436
 ==============  ===============  ===============  ===============  ===============
+
+In release 3.0 the ``pclk`` insertion delay is 0.58 ns longer at ss than in
+release 2.0: the placement of release 3.0 spread the 169 ``pclk`` registers
+over a wider area, and the tree's wire doubled (5.6 mm against 2.8 mm), so
+the tree has four levels everywhere. The ``pix_clk`` registers at the ports
+sit within 0.127 ns of the mean at ss, the clock slew at every register is
+at most 109.9 ps at tt, and the project's clock check gives a spread of the
+``pix_clk`` register arrivals of 0.267 ns at ss (0.227 ns in release 2.0,
+with its clock trim). The sign-off's ``clock_skew_ns`` measures differently
+and reads 0.394 ns (0.303 ns in release 2.0).
 
 In release 2.0 the ``pix_clk`` skew over all registers is 0.227 ns at ss
 (0.345 ns in release 1.1), the registers at the ports sit within 0.087 ns
@@ -181,8 +195,28 @@ edge.
 The supply is 1.80 V nominal (1.60 V at the slow corner, 1.95 V at the fast
 one). The block's power figure has two parts. Liberty gives the power of
 the cells and the macros at the workload's activity, and the specification's
-limits add a fixed 4 mW for each macro (32.0 mW). The power at the typical
-corner is given in the following table.
+limits add a fixed 4 mW for each macro (32.0 mW). The power of release
+3.0 at the typical corner on the sustained workload is given at both grades
+in the following table, from the sign-off of each grade (Run 032), beside
+release 2.0 (Run 030, 80 MHz).
+
+===============================  ============  ============  ============  ================================
+Part                             2.0, 80 MHz   3.0, 80 MHz   3.0, 90 MHz   Goal of 3.0, 80 / 90 MHz
+===============================  ============  ============  ============  ================================
+SRAM macros, Liberty             6.0 mW        6.0 mW        6.7 mW
+Clock network                    7.3 mW        7.5 mW        8.3 mW      at most 8.0 / 9.0 mW
+Other logic                      12.7 mW       12.8 mW       14.3 mW
+Macro allowance                  32.0 mW       32.0 mW       32.0 mW
+``macro_power_mw``               38.0 mW       38.0 mW       38.7 mW      at most 39.0 / 39.5 mW
+Block, ``power_mw``              58.0 mW       58.2 mW       61.4 mW      at most 60.0 / 64.0 mW
+===============================  ============  ============  ============  ================================
+
+At 80 MHz the Liberty share of release 3.0 is 26.2 mW: 18.5 mW of internal
+power, 7.7 mW of switching power and 0.1 mW of leakage, and its other logic
+is 8.6 mW of flip-flops and 4.2 mW of combinational cells. At 90 MHz it is
+29.4 mW (20.8 internal, 8.6 switching, 0.1 leakage). The block draws
+about 32 mA at 1.80 V at 80 MHz and about 34 mA at 90 MHz. The figures
+of earlier releases follow.
 
 ===============================  =============  ==============  ==============================================
 Part                             1.1 (Run 027)  2.0 (Run 030)   Basis
@@ -238,18 +272,18 @@ The specification allows a static IR drop of 3% of the supply on each rail,
 at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
 block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
 block's sign-off holds it to that share. Its own drop, from the met5 straps
-to the cells, is 0.011% (0.19 mV) on VGND and 0.016% (0.28 mV) on VPWR in
-release 2.0 (Run 030; 0.014% and 0.017% in release 1.1), an estimate on the
-SRAM view.
+to the cells, is 0.012% (0.22 mV) on VGND and 0.013% (0.24 mV) on VPWR in
+the 3.0 layout at 90 MHz, and 0.011% and 0.012% at 80 MHz (Run 032;
+0.011% and 0.016% in release 2.0), an estimate on the SRAM view.
 
-At the same power, every segment and via of the grid below met5 carries at
-most 59.7% of its average current limit in the technology LEF, with wires
-taken at their layer's minimum width and vias as a single cut, in release
-2.0 (``make check-supply-current``, Run 030; 71.4% in release 1.1). The
-worst is the via4 from a memory's ring stripe to its met5 strap, at
-1.49 mA against 2.49 mA a cut; the real vias there have several cuts. The
-worst met4 segment carries 0.90 mA, 44% of the limit at the minimum width
-of 0.3 um and about 8% at the straps' 1.6 um. The analysis feeds every met5 strap along its length, so
+At the 90 MHz power, every segment and via of the grid below met5 carries
+at most 62.0% of its average current limit in the technology LEF, with
+wires taken at their layer's minimum width and vias as a single cut
+(``make check-supply-current``, Run 032; 59.7% in release 2.0 at 80 MHz,
+71.4% in release 1.1). The worst is the via4 from a memory's ring stripe to
+its met5 strap, at 1.55 mA against 2.49 mA a cut; the real vias there have
+several cuts. The worst met4 segment carries 0.94 mA, 46% of the limit at
+the minimum width of 0.3 um and about 9% at the straps' 1.6 um. The analysis feeds every met5 strap along its length, so
 the current in the straps themselves is the chip grid's to judge with its
 bumps.
 
@@ -257,7 +291,9 @@ bumps.
 ======================
 
 The port budgets of the Specification, Section 9 are given in the following
-table as the constraints apply them. Delays outside the block count from the
+table as the constraints apply them. They are the same in nanoseconds at
+both grades, so at 90 MHz the logic inside the block has 1.389 ns less on
+every port path. Delays outside the block count from the
 mean arrival of the clock at the block's registers, not from the clock pin.
 Every input is timed with a sky130_fd_sc_hd__buf_4 driver and each clock pin
 with a sky130_fd_sc_hd__clkbuf_8.
@@ -278,7 +314,12 @@ APB inputs                                               ``pclk``     10.0     0
 The maximum of an input is the time after the clock edge at which the input
 settles outside the block, and that of an output is the time that the logic
 outside the block needs before the next edge. Both resets have no clock.
-Each reaches its first flip-flop within 12.5 ns and has no hold check.
+Each reaches its first flip-flop within one pixel period of the grade
+(11.111 ns at 90 MHz, 12.5 ns at 80 MHz) and has no hold check. In
+``func`` the setup checks from the scan inputs and to the scan outputs are
+taken out, since there ``scan_en`` is low and the scan ports carry nothing
+that the functional mode uses; their hold checks stay, and ``shift`` times
+their setup (Specification, Section 7.4).
 Clock uncertainty is 0.4 ns for setup and 0.05 ns for hold. In ``shift`` both clocks run at 40 ns and
 the same budgets hold.
 
@@ -292,10 +333,13 @@ netlist with its SPEF.
 
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
 file with its source database and checksum in ``MANIFEST.txt``. Views are
-built, never committed. The views of release 2.0 were built by ``make
-signoff`` from a clean clone of commit ``b8f12b8`` (Run 030), those of
-release 1.1 from commit ``18e607a`` (Run 027) and those of release 1.0 from
-commit ``a5e0678`` (Run 018). They are given in the following table.
+built, never committed. The views of release 3.0 were built by ``make
+signoff`` from a clean clone of commit ``a137fd5`` (Run 032), those of
+release 2.0 from commit ``b8f12b8`` (Run 030), those of release 1.1 from
+commit ``18e607a`` (Run 027) and those of release 1.0 from commit
+``a5e0678`` (Run 018). From release 3.0 the constraints come once for each
+mode and grade. The Liberty views are written at the 90 MHz grade; their
+arcs and checks do not depend on the period. They are given in the following table.
 
 ========================================  ==========================================================  ==============================
 File                                      Content                                                     Use
@@ -312,8 +356,9 @@ File                                      Content                               
                                           and from constraints without driving cells
 ``montijo_psp.<corner>.spef``             parasitics extracted with the kit's max, nom and min RC     flat chip timing with the
                                           rules                                                       netlist
-``montijo_psp.func.sdc``, ``.shift.sdc``  constraints of each mode as the timer reads them on the     block budgets at the chip
-                                          routed layout
+``montijo_psp.<mode>_<grade>.sdc``        constraints of each mode (``func``, ``shift``) and grade    block budgets at the chip
+                                          (``90``, ``80``) as the timer reads them on the routed
+                                          layout
 ``montijo_psp.pins``                      pin order (Section 2)                                       stripe fabric wiring
 ``montijo_psp.ihp.v``                     IHP SG13G2 reference netlist                                reference simulation
 ========================================  ==========================================================  ==============================
@@ -350,49 +395,50 @@ is open. A cell is named ``spare_<group>_<name>``, with the names
 ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``dfrtp``, ``diode_a``,
 ``diode_b`` and ``tie``. The groups stand beside the registers that a fix
 would touch (Specification, Section 8.7). Their places in the layout of
-release 2.0 are given in the following table, as the lower left corner of
+release 3.0 are given in the following table, as the lower left corner of
 each group's two rows.
 
 ====================  ==========================================  ========  ========
 Group                 Registers                                   x, um     y, um
 ====================  ==========================================  ========  ========
-``regs_0``            APB registers                               18.9      73.4
-``crossings_0``       crossings                                   115.5     54.4
-``seq_0``             sequencer                                   143.1     103.4
-``seq_1``             sequencer                                   1041.0    68.0
-``lane0_acc_0``       accumulator, lane 0                         956.8     84.3
-``lane0_atan_0``      arctangent, lane 0                          246.6     78.9
-``lane0_atan_1``      arctangent, lane 0                          585.6     54.4
-``lane0_atan_2``      arctangent, lane 0                          827.5     70.7
-``lane0_unwrap_0``    unwrapper, lane 0                           441.1     253.0
-``lane0_unwrap_1``    unwrapper, lane 0                           445.7     511.4
-``lane0_height_0``    phase to height, lane 0                     426.4     837.8
-``lane0_height_1``    phase to height, lane 0                     416.8     1025.4
-``lane0_fusion_0``    fusion and divider, lane 0                  447.1     394.4
-``lane0_fusion_1``    fusion and divider, lane 0                  420.4     650.1
-``lane0_cf_0``        coefficient memory captures, lane 0         417.7     878.6
-``lane0_pm_0``        phase memory captures, lane 0               419.1     310.1
-``lane0_sc_0``        sine and cosine memory captures, lane 0     906.2     280.2
-``lane0_wh_0``        weighted sum memory captures, lane 0        908.0     889.4
-``lane1_acc_0``       accumulator, lane 1                         1093.0    76.2
-``lane1_atan_0``      arctangent, lane 1                          1232.3    68.0
-``lane1_atan_1``      arctangent, lane 1                          1483.0    51.7
-``lane1_atan_2``      arctangent, lane 1                          1725.9    59.8
-``lane1_unwrap_0``    unwrapper, lane 1                           1384.1    312.8
-``lane1_unwrap_1``    unwrapper, lane 1                           920.5     641.9
-``lane1_height_0``    phase to height, lane 1                     1383.2    1074.4
-``lane1_height_1``    phase to height, lane 1                     1409.9    979.2
-``lane1_fusion_0``    fusion and divider, lane 1                  1413.1    497.8
-``lane1_fusion_1``    fusion and divider, lane 1                  1392.9    731.7
-``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    878.6
-``lane1_pm_0``        phase memory captures, lane 1               1413.1    361.8
-``lane1_sc_0``        sine and cosine memory captures, lane 1     1000.0    114.2
-``lane1_wh_0``        weighted sum memory captures, lane 1        922.3     908.5
+``regs_0``            APB registers                               28.1      65.3
+``crossings_0``       crossings                                   389.6     97.9
+``seq_0``             sequencer                                   237.8     117.0
+``seq_1``             sequencer                                   1030.4    54.4
+``lane0_acc_0``       accumulator, lane 0                         926.4     87.0
+``lane0_atan_0``      arctangent, lane 0                          207.5     76.2
+``lane0_atan_1``      arctangent, lane 0                          465.1     57.1
+``lane0_atan_2``      arctangent, lane 0                          754.4     87.0
+``lane0_unwrap_0``    unwrapper, lane 0                           431.9     301.9
+``lane0_unwrap_1``    unwrapper, lane 0                           449.4     508.6
+``lane0_height_0``    phase to height, lane 0                     446.2     916.6
+``lane0_height_1``    phase to height, lane 0                     447.1     1063.5
+``lane0_fusion_0``    fusion and divider, lane 0                  426.0     530.4
+``lane0_fusion_1``    fusion and divider, lane 0                  446.2     731.7
+``lane0_cf_0``        coefficient memory captures, lane 0         417.7     881.3
+``lane0_pm_0``        phase memory captures, lane 0               419.1     383.5
+``lane0_sc_0``        sine and cosine memory captures, lane 0     907.1     386.2
+``lane0_wh_0``        weighted sum memory captures, lane 0        908.5     886.7
+``lane1_acc_0``       accumulator, lane 1                         1062.1    70.7
+``lane1_atan_0``      arctangent, lane 1                          1229.6    81.6
+``lane1_atan_1``      arctangent, lane 1                          1520.8    59.8
+``lane1_atan_2``      arctangent, lane 1                          1753.1    106.1
+``lane1_unwrap_0``    unwrapper, lane 1                           1401.2    293.8
+``lane1_unwrap_1``    unwrapper, lane 1                           1382.8    519.5
+``lane1_height_0``    phase to height, lane 1                     1381.4    1063.5
+``lane1_height_1``    phase to height, lane 1                     1407.6    979.2
+``lane1_fusion_0``    fusion and divider, lane 1                  1399.8    538.6
+``lane1_fusion_1``    fusion and divider, lane 1                  1382.8    758.9
+``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    851.4
+``lane1_pm_0``        phase memory captures, lane 1               1413.6    389.0
+``lane1_sc_0``        sine and cosine memory captures, lane 1     979.3     119.7
+``lane1_wh_0``        weighted sum memory captures, lane 1        919.5     905.8
 ====================  ==========================================  ========  ========
 
-Release 2.0 placed the groups again by the same query on its own placement,
-so these places differ from those of release 1.1. Every group stands within
-28.9 um of its target (Run 028).
+Release 2.0 and the 3.0 candidate placed the groups again by the same query
+on their own placements, so these places differ from those of earlier
+releases. Every group stands within 27.2 um of its target in the 3.0 layout
+(28.9 um in release 2.0; Runs 028 and 032).
 
 7.2 Metal-only change
 ---------------------
@@ -427,13 +473,16 @@ layer below it, met5, the pins and the outline stay as they are.
 
 The stage was tried on a change of the ID register's revision field, which
 was signed off as a variant and not released (Run 026 on release 1.1, Run
-029 on release 2.0).
+029 on release 2.0, Run 032 on release 3.0).
 
 A change file names cells and nets of one synthesized netlist and of the
 routed database's buffering, and synthesis renames them from one release to
 the next. The metal-only path of release 1.1, with the change file of its
-commit, therefore serves the masks of release 1.1 only. The trial change
-file was written again for the routed database of release 2.0 (Run 029).
+commit, therefore serves the masks of release 1.1 only, and that of release
+2.0 the masks of release 2.0 only. The trial change file was written again
+for the routed database of release 2.0 (Run 029) and of release 3.0
+(Run 031), and the release 3.0 variant is signed off at 90 MHz, the
+layout's own grade (Run 032).
 
 8. Not checked by the block's sign-off
 ======================================

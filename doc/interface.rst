@@ -28,7 +28,7 @@ Port                   Dir  Bits  Clock        Edge   Content
 ``m_height_tready``    in   1     ``pix_clk``  south  handshake
 ``m_height_tlast``     out  1     ``pix_clk``  south  beat 255 of a line
 ``m_height_tuser``     out  1     ``pix_clk``  south  beat 0 of a line
-``pix_clk``            in   1                  south  pixel clock, 80 MHz
+``pix_clk``            in   1                  south  pixel clock, 90 or 80 MHz (grade)
 ``pix_rst_n``          in   1                  south  pixel reset, active low
 ``pclk``               in   1                  west   APB clock, 40 MHz
 ``presetn``            in   1                  west   APB reset, active low

@@ -338,24 +338,37 @@ from the registers on either side, so the area is an estimate at 26.3 um2 a
 scan flip-flop. Faster arithmetic was tried by synthesizing each unit alone
 at both periods (``make unit-trials``, Run 031) and then the whole block.
 
-==================================  ========================  ===========================  ============
-Way                                 Positions                 Area, both lanes             Depth
-==================================  ========================  ===========================  ============
-rank moved into an arctangent       one stage each            60 - 24 bits: about          about half
-stage, between its iterations                                 1,900 um2 a rank
-rank moved into the divider,        one stage each            32 - 24 bits: about          about half
-between its quotient steps                                    400 um2 a rank
-rank moved into the height's        height first rank         about 98 - 24 bits:          about half
-products                                                      about 3,900 um2
-rank moved into the scaled beat,    one position each         about 54, 30 and 36 - 24     about half
-weighted height or weighted sum                               bits: 1,600, 300, 600 um2
-faster arithmetic by synthesis at   every position            arctangent 2,560, height     0 to 8 cells
-the grade's period                                            600, unwrapper 350, fusion   fewer (table
-                                                              and divider 300,             above)
-                                                              accumulator 20 um2 (units
-                                                              alone); 5,974 um2 for the
-                                                              block, 5,703 um2 placed
-==================================  ========================  ===========================  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 34 18
+
+   * - Way
+     - Positions
+     - Area, both lanes
+     - Depth
+   * - rank moved into an arctangent stage, between its iterations
+     - one stage each
+     - 60 - 24 bits: about 1,900 um2 a rank
+     - about half
+   * - rank moved into the divider, between its quotient steps
+     - one stage each
+     - 32 - 24 bits: about 400 um2 a rank
+     - about half
+   * - rank moved into the height stage's products
+     - height first rank
+     - about 98 - 24 bits: about 3,900 um2
+     - about half
+   * - rank moved into the scaled beat, the weighted height or the weighted
+       sum
+     - one position each
+     - about 54, 30 and 36 - 24 bits: about 1,600, 300 and 600 um2
+     - about half
+   * - faster arithmetic by synthesis at the grade's period
+     - every position
+     - arctangent 2,560, height 600, unwrapper 350, fusion and divider 300,
+       accumulator 20 um2 (units alone); 5,974 um2 for the block, 5,703 um2
+       placed
+     - 0 to 8 cells fewer, stage 3 of the arctangent 7 more (table above)
 
 Ranks alone cannot close the grade: 22 positions are short and 11 ranks are
 free, and the nine arctangent stages alone would take nine of them for
@@ -365,10 +378,10 @@ positions as a faster structure, for about 5,700 um2 at placement, and
 closes all of them with more than 1 ns to spare. The chosen set is
 therefore faster arithmetic alone: the RTL is unchanged from release 2.0, no
 rank moves, and no value, pass, memory address or order of memory accesses
-changes. The arctangent's stage 3 path is longer in cells but faster, since
-synthesis built it from smaller, faster cells. The worst functional end of
-release 3.0 at 90 MHz is the unwrapper's scaled beat, from the working copy
-of RATIO into the product (Run 032).
+changes. The arctangent's stage 3 path is longer in cells and still has
+more slack. The worst functional ends of release 3.0 at 90 MHz are the
+height stage's first rank and the unwrapper's scaled beat, from the working
+copy of RATIO into the product (Run 032).
 
 5. Memories
 ===========
@@ -550,9 +563,8 @@ other logic                            12.7        13.1                 14.7
 =====================================  ==========  =========  ========  =========  ========
 
 The sign-offs of the release 3.0 layout measure 38.0 mW for
-``macro_power_mw``, 7.5 mW for ``clock_power_mw`` and 58.3 mW for
-``power_mw`` at 80 MHz, and 38.7, 8.4 and 61.4 mW at 90 MHz (Run 031;
-Run 032 for the release). The clock network reads 0.2 mW over the
+``macro_power_mw``, 7.5 mW for ``clock_power_mw`` and 58.2 mW for
+``power_mw`` at 80 MHz, and 38.7, 8.3 and 61.4 mW at 90 MHz (Run 032). The clock network reads 0.2 mW over the
 derivation at both grades, although its tree has 674 buffers against 708 in
 release 2.0; the cause was not traced. These figures rest on the typical-only view of
 the macro and are estimates.
@@ -957,8 +969,8 @@ against +0.102 ns), so the routed tree stands as built (Run 031). Its
 insertion delay at ss is 3.1 ns, as in release 2.0. The sign-off's
 ``clock_skew_ns`` and the project's clock check measure skew differently:
 the sign-off's figure reads 0.394 ns for release 3.0 (0.303 ns in release
-2.0), and the project's check gives the spread of the register arrivals at
-each corner (Run 032).
+2.0), and the project's check, the spread of the register arrivals, gives
+0.267 ns at ss (0.227 ns in release 2.0 with its trim, Run 032).
 
 8.7 Spare cells
 ---------------
@@ -1065,8 +1077,7 @@ scan ports in ``shift``            10 ns outside each way of  the same
 scan ports in ``func``             10 ns outside; setup not   the same
                                    timed (Section 7.4), hold
                                    timed
-clock-domain crossings and reset   at most 12.5 ns            at most 11.111 ns
-inputs
+crossings and reset inputs         at most 12.5 ns            at most 11.111 ns
 memory clock gate enable           12.5 ns from the issue     11.111 ns, the same way
                                    registers to the gate,
                                    less its setup, 0.4 ns
@@ -1187,6 +1198,16 @@ again. ``register_events`` checks this with six sample errors on
 consecutive beats. Framing faults are sent only while the output is not
 stalled, because the sequencer stops behind a stall and would move the
 event out of its window.
+
+The ``register_events`` run learns the ``pclk`` edge at which a line-done
+event arrives on two lines and expects it at the same offset on six more.
+That holds while back-to-back lines end every 4,096 ``pclk`` cycles at one
+phase, that is at the 12.5 ns pixel period alone. At the 90 MHz grade a
+line is 3,640.85 ``pclk`` cycles, the phase moves 3.7 ns a line, and the run
+fails at every ``pclk`` phase tried on the same RTL that passes it at
+80 MHz, while the event windows above are met. The bench is locked, so the
+90 MHz grade's sign-off stands open on that run and on the coverage and
+mutant checks that need every run to pass (Run 032).
 
 Every mutant of the sign-off command's draw is caught (Run 015). The three
 that survived before changed only memory accesses that no port shows: a
