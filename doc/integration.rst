@@ -204,11 +204,11 @@ release 2.0 (Run 030, 80 MHz).
 Part                             2.0, 80 MHz   3.0, 80 MHz   3.0, 90 MHz   Goal of 3.0, 80 / 90 MHz
 ===============================  ============  ============  ============  ================================
 SRAM macros, Liberty             6.0 mW        6.0 mW        6.7 mW
-Clock network                    7.3 mW        7.5 mW        8.3 mW      at most 8.0 / 9.0 mW
+Clock network                    7.3 mW        7.5 mW        8.3 mW        at most 8.0 / 9.0 mW
 Other logic                      12.7 mW       12.8 mW       14.3 mW
 Macro allowance                  32.0 mW       32.0 mW       32.0 mW
-``macro_power_mw``               38.0 mW       38.0 mW       38.7 mW      at most 39.0 / 39.5 mW
-Block, ``power_mw``              58.0 mW       58.2 mW       61.4 mW      at most 60.0 / 64.0 mW
+``macro_power_mw``               38.0 mW       38.0 mW       38.7 mW       at most 39.0 / 39.5 mW
+Block, ``power_mw``              58.0 mW       58.2 mW       61.4 mW       at most 60.0 / 64.0 mW
 ===============================  ============  ============  ============  ================================
 
 At 80 MHz the Liberty share of release 3.0 is 26.2 mW: 18.5 mW of internal
