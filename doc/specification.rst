@@ -807,7 +807,7 @@ release 2.0 had 275,953 um2 (45.0%), release 3.0 has 281,656 um2 (45.9%,
 5,703 um2 more), spares and the repairs of placement included. The same
 measure on the final layouts, with the clock tree, hold buffers, antenna
 diodes and the sizing after the tree, gives 296,090 um2 (48.3%) for
-release 2.0 and 309,123 um2 (50.4%) for release 3.0, 13,033 um2 more, so
+release 2.0 and 309,093 um2 (50.4%) for release 3.0, 13,003 um2 more, so
 the budget holds at both stages (Run 031). Of the growth after placement,
 about 7,000 um2 comes from the sizing of the repair at global route, which
 sizes all cells together when an end lies within its margin. The budget's
