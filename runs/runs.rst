@@ -43,3 +43,5 @@ are given in the following table, one row a run, in order.
    "028", "memory clock gates: gates placed by the tree against gates fixed before placement, channel mouths over ten draws, power, the clock trim; whole sign-off and release run of the untrimmed layout at 517c5d2, PASS", "+0.285", "0", "+0.065", "0", "0", "1,823,074"
    "029", "trial metal-only ECO written again for the 2.0 netlist", "+0.285", "0", "+0.065", "0", "0", "1,823,074"
    "030", "release 2.0: make signoff with --record and release run at b8f12b8, PASS, ECO variant PASS", "+0.285", "0", "+0.065", "0", "0", "1,823,074"
+   "031", "90 MHz grade: rank table of 2.0 at 11.111 ns (22 positions short), synthesis at the grade, clock trim left out, channel mouths over ten draws, ECO change file", "+1.031", "0", "+0.102", "0", "0", "1,834,793"
+   "032", "release 3.0 candidate at a137fd5: 80 MHz PASS and release bars pass; 90 MHz OPEN on the locked bench's register_events run; ECO variant at 90 MHz", "+1.031 (90 MHz), +2.420 (80 MHz)", "0", "+0.102", "0", "0", "1,834,793"
