@@ -69,7 +69,14 @@ The 90 MHz sign-off with the pending items::
     SIGNOFF OPEN montijo_psp-90 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
           not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check passed at 90 MHz, timing, power, DRC and LVS among them.
+Every other check passed at 90 MHz, timing, power, DRC and LVS among them. The release
+bars of the 90 MHz configuration, where no item may stay open, then
+compared every figure with the record and failed on the same items alone::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL montijo_psp-90 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+          not applicable: frozen, rebuilt, levels, faults
 
 The ECO variant at 90 MHz on the routed 3.0 database, with the change
 file of Run 031 (the patched copy synthesized to 24,913 cells, and its
