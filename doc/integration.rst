@@ -13,7 +13,11 @@ connects to it unchanged. What each port carries is given in the Interface,
 Section 1. From release 3.0 one layout serves two speed grades of the pixel
 clock, 90 MHz and 80 MHz, each signed off on its own (Specification,
 Section 4.4). The chip picks the grade by the clock it drives and by the
-grade's constraints and Liberty figures; nothing in the block changes.
+grade's constraints and Liberty figures; nothing in the block changes. The
+3.0 layout is a candidate: its 90 MHz sign-off stands open on one run of
+the locked testbench (Specification, Section 11.1), so release 2.0 stays
+the current release, and the figures of release 2.0 given below beside
+those of 3.0 are those of the layout in use.
 
 The main physical figures are given in the following table.
 
