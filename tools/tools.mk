@@ -180,6 +180,45 @@ sim: $(SIM_SOURCES) $(SIM_DESIGN)
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # ------------------------------------------------------------------------------
+# The register_events run at given pixel periods and pclk phases
+# ------------------------------------------------------------------------------
+
+.PHONY: event-runs
+
+# The bench's register_events run at each PERIOD:PHASE of EVENT_RUNS (ns), on
+# the RTL under SIM_ROOT, with logs in EVENT_DIR. With EVENT_EXPECT = fail
+# each run must fail on a check of the bench instead; a run that ends without
+# the bench's verdict is wrong either way.
+EVENT_RUNS   ?=
+EVENT_DIR    ?= build/event_runs
+EVENT_EXPECT ?= pass
+
+event-runs: $(SIM_SOURCES) $(SIM_DESIGN)
+	@mkdir -p $(EVENT_DIR)
+	@printf '%s\n' $(SIM_SOURCES) > $(EVENT_DIR)/files.f
+	@[ -n "$(strip $(EVENT_RUNS))" ] || { echo "event-runs: no runs given"; exit 1; }
+	@wrong=0; \
+	for run in $(EVENT_RUNS); do \
+	    period=$${run%%:*}; phase=$${run##*:}; log=$(EVENT_DIR)/$${period}_$${phase}.log; \
+	    $(SIM) --threads 2 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -f $(EVENT_DIR)/files.f \
+	        --top montijo_psp_tb --seed 7 +test=register_events +pclk_phase_ns=$$phase +seed=7 \
+	        +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        verdict=pass; \
+	    elif [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $$log && ! grep -qx "BENCH PASS" $$log; then \
+	        verdict=fail; \
+	    else \
+	        verdict=none; \
+	    fi; \
+	    if [ $$verdict = $(EVENT_EXPECT) ]; then mark=OK; else mark=WRONG; wrong=$$((wrong + 1)); fi; \
+	    printf '%-6s period %-7s phase %-5s bench %s (%s)\n' $$mark $$period $$phase $$verdict $$log; \
+	    grep -m 2 "^BENCH FAIL\|^ERROR\|error:" $$log | sed 's/^/       /'; \
+	done; \
+	echo "event-runs: $$wrong of $(words $(EVENT_RUNS)) runs not as expected ($(EVENT_EXPECT))"; \
+	[ $$wrong -eq 0 ]
+
+# ------------------------------------------------------------------------------
 # Installed tools
 # ------------------------------------------------------------------------------
 
