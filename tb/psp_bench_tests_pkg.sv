@@ -2222,62 +2222,197 @@ package psp_bench_tests_pkg;
         // Register accesses that meet hardware events
         // ---------------------------------------------------------------------
 
+        // A line-done event reaches IRQ_STATUS and LINE_COUNT through its
+        // crossing, so the pclk edge at which it arrives follows the time at
+        // which the line ends, not a count of pclk edges: irq rises at the
+        // first pclk edge at least a fixed delay after the line's last beat.
+        // The run learns that delay as an interval of time from the irq rise
+        // of every line, and predicts each line's event edge from the time at
+        // which that line ends. Before a line ends, its samples are held for
+        // a few cycles in pass 16, so that the line ends where the learned
+        // interval gives one edge (on the two learning lines, where a pclk
+        // edge splits the interval). This holds at any pixel period and pclk
+        // phase, and needs no line to end at a given pclk phase.
+
         realtime last_line_done_at = 0.0;
         longint  irq_rise_edge     = -1;
         bit      irq_previous      = 1'b0;
 
-        function longint pclk_edge_after(input realtime at);
-            return longint'($ceil((at - pclk_phase_ns * 1ns) / (pclk_period_ns * 1ns))) + 1;
+        localparam int PLACE_PASS   = 16;
+        localparam int PLACE_CYCLES = 64;
+
+        realtime pix_sample_at    = 0.0;
+        longint  pix_step_ps      = 0;
+        longint  event_delay_lo   = -64'sd1 <<< 60;
+        longint  event_delay_hi   = 64'sd1 <<< 60;
+
+        function longint to_ps(input realtime at);
+            return longint'(at / 1ps);
         endfunction
 
-        // Back-to-back reads of one register around the end of the current
-        // line, from the pclk edge first_edge on. Returns the first sampling edge
-        // at which the read shows the event, relative to the line-done edge.
+        // The time of pclk rising edge number, as the bench counts them
+        function longint pclk_edge_ps(input longint number);
+            return to_ps(pclk_phase_ns * 1ns) + (number - 1) * to_ps(pclk_period_ns * 1ns);
+        endfunction
+
+        // The first pclk rising edge at or after a time
+        function longint pclk_edge_from(input longint at_ps);
+            longint period;
+            longint since;
+
+            period = to_ps(pclk_period_ns * 1ns);
+            since  = at_ps - to_ps(pclk_phase_ns * 1ns);
+            if (since <= 0)
+                return 1 - (-since) / period;
+            return (since + period - 1) / period + 1;
+        endfunction
+
+        // The irq rise of a line that ends at end_ps, or -1 where the learned
+        // interval leaves two edges possible
+        function longint predicted_rise(input longint end_ps);
+            longint first;
+            longint last;
+
+            first = pclk_edge_from(end_ps + event_delay_lo + 1);
+            last  = pclk_edge_from(end_ps + event_delay_hi);
+            return (first == last) ? first : -1;
+        endfunction
+
+        // How far a line that ends at end_ps keeps its predicted edge from
+        // the next edge on either side: negative where two are possible
+        function longint prediction_margin(input longint end_ps);
+            longint number;
+            longint early;
+            longint late;
+
+            number = pclk_edge_from(end_ps + event_delay_hi);
+            early  = end_ps + event_delay_lo - pclk_edge_ps(number - 1);
+            late   = pclk_edge_ps(number) - (end_ps + event_delay_hi);
+            return (early < late) ? early : late;
+        endfunction
+
+        // How evenly a pclk edge inside the interval of a line that ends at
+        // end_ps splits it: the part on the shorter side, 0 without one
+        function longint interval_split(input longint end_ps);
+            longint number;
+            longint below;
+            longint above;
+
+            number = pclk_edge_from(end_ps + event_delay_lo + 1);
+            below = pclk_edge_ps(number) - (end_ps + event_delay_lo);
+            above = end_ps + event_delay_hi - pclk_edge_ps(number);
+            if (above <= 0)
+                return 0;
+            return (below < above) ? below : above;
+        endfunction
+
+        // Holds the samples of a line in pass PLACE_PASS, and returns the
+        // time at which the line will end. A learning line is held where a
+        // pclk edge splits the learned interval most evenly, any other line
+        // where its event edge is predicted with the widest margin; the
+        // first line is not held.
+        task place_line(input psp_line line, input bit first, input bit learning, output longint end_ps,
+                        output int held);
+            longint base_ps;
+            longint score;
+            longint best;
+
+            wait_position(line.id, PLACE_PASS, 0);
+            sample_hold = 1'b1;
+            base_ps     = to_ps(pix_sample_at)
+                          + longint'(LINE_CYCLES - 1 - PLACE_PASS * BEATS + LATENCY) * pix_step_ps;
+            held        = 0;
+            if (!first) begin
+                best = -64'sd1 <<< 60;
+                for (int cycles = 0; cycles < PLACE_CYCLES; cycles++) begin
+                    score = learning ? interval_split(base_ps + cycles * pix_step_ps)
+                                     : prediction_margin(base_ps + cycles * pix_step_ps);
+                    if (score > best) begin
+                        best = score;
+                        held = cycles;
+                    end
+                end
+                if (!learning && best < 0)
+                    fail($sformatf("bench: no hold of line %0d under %0d cycles gives one event edge", line.id,
+                                   PLACE_CYCLES));
+                repeat (held) @(posedge vif.pix_clk);
+            end
+            sample_hold = 1'b0;
+            end_ps      = base_ps + held * pix_step_ps;
+        endtask
+
+        // Waits for the end of a line and for its irq rise, checks that the
+        // line ended at its predicted edge, and narrows the learned delay.
+        // Returns the irq rise.
+        task line_event(input psp_line line, input longint end_ps, output longint rise);
+            longint done_ps;
+            longint done_edge;
+            longint lower;
+            longint upper;
+
+            while (!(line_done_total > 0 && to_ps(last_line_done_at) > end_ps - BEATS * pix_step_ps))
+                @(posedge vif.pix_clk);
+            done_ps = to_ps(last_line_done_at);
+            if (done_ps - end_ps > pix_step_ps / 2 || end_ps - done_ps > pix_step_ps / 2)
+                fail($sformatf("line %0d ended at an unpredicted edge", line.id));
+            done_edge = pclk_edge_from(done_ps);
+            while (irq_rise_edge <= done_edge && vif.pclk_edge < done_edge + 16)
+                @(posedge vif.pclk);
+            rise = irq_rise_edge;
+            if (rise <= done_edge) begin
+                fail($sformatf("irq did not rise within 16 pclk edges of the end of line %0d", line.id));
+                rise = -1;
+                return;
+            end
+            lower = pclk_edge_ps(rise - 1) - done_ps;
+            upper = pclk_edge_ps(rise) - done_ps;
+            if (lower > event_delay_lo)
+                event_delay_lo = lower;
+            if (upper < event_delay_hi)
+                event_delay_hi = upper;
+            if (event_delay_lo >= event_delay_hi)
+                fail($sformatf("the line-done event of line %0d came at pclk edge %0d, which no delay learned from the earlier lines gives",
+                               line.id, rise));
+        endtask
+
+        // Back-to-back reads of one register around the end of a line, 2
+        // edges apart, at even edges from the line-done edge with shift 0 and
+        // at odd edges with shift 1. Returns the setup edge of the first read
+        // that shows the event. A read returns the value from before its
+        // setup edge, so the register took the event at one of the two edges
+        // before that edge.
         task read_around_line_end(input psp_line line, input logic [11:0] address, input int shift,
-                                  output int first_new);
+                                  input longint end_ps, output longint first_new);
             apb_result_t result;
-            realtime     tlast_at;
-            longint      predicted;
             longint      done_edge;
-            logic [31:0] first_value;
             longint      sampled [$];
             logic [31:0] values [$];
 
             wait_position(line.id, 31, 255);
-            tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
-            predicted = pclk_edge_after(tlast_at);
+            done_edge = pclk_edge_from(end_ps);
             for (int i = 0; i < 16; i++) begin
-                apb_transfer(1'b0, address, 32'h0, predicted - 12 + shift + 2 * i, result);
+                apb_transfer(1'b0, address, 32'h0, done_edge - 12 + shift + 2 * i, result);
                 sampled.push_back(result.edge_index - 1);
                 values.push_back(result.data);
             end
-            done_edge = pclk_edge_after(last_line_done_at);
-            first_new = 1000;
+            first_new = -1;
             for (int i = 0; i < values.size(); i++) begin
                 if (values[i] !== values[0]) begin
-                    first_new = int'(sampled[i] - done_edge);
+                    first_new = sampled[i];
                     break;
                 end
             end
-            if (first_new == 1000)
+            if (first_new < 0)
                 fail($sformatf("register %h did not change around the end of line %0d", address, line.id));
         endtask
 
-        // One transfer completing offset edges after the line-done edge
+        // One transfer completing at pclk edge complete_at, near the end of a line
         task access_at_line_end(input psp_line line, input bit write, input logic [11:0] address,
-                                input logic [31:0] data, input int offset);
+                                input logic [31:0] data, input longint complete_at);
             apb_result_t result;
-            realtime     tlast_at;
-            longint      predicted;
 
             wait_position(line.id, 31, 255);
-            tlast_at  = $realtime + LATENCY * pix_period_ns * 1ns;
-            predicted = pclk_edge_after(tlast_at);
-            apb_transfer(write, address, data, predicted + offset, result);
-            while (!(line_done_total > 0 && last_line_done_at > tlast_at - 1ns))
-                @(posedge vif.pix_clk);
-            if (pclk_edge_after(last_line_done_at) != predicted)
-                fail($sformatf("line %0d ended at an unpredicted edge", line.id));
+            apb_transfer(write, address, data, complete_at, result);
         endtask
 
         task expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
@@ -2291,54 +2426,83 @@ package psp_bench_tests_pkg;
 
         task test_register_events();
             psp_line lines [8];
-            int      count_offset [2];
-            int      count_first;
-            int      irq_first;
-            psp_line line;
-            longint  count_before;
+            longint  end_ps;
+            longint  rise;
+            longint  predicted;
+            longint  count_new;
+            int      held;
+            realtime previous_sample;
 
             configure(1'b1, random_ratio(), random_weight());
             apb_write(REG_IRQ_ENABLE, 32'h1);
             wait_ns(400);
 
-            // Back-to-back lines end every 4,096 pclk cycles at the same phase
+            // The pix_clk period as simulated, and the time of each sample
+            @(vif.pix_sample);
+            previous_sample = $realtime;
+            @(vif.pix_sample);
+            pix_step_ps   = to_ps($realtime - previous_sample);
+            pix_sample_at = $realtime;
+            fork
+                forever begin
+                    @(vif.pix_sample);
+                    pix_sample_at = $realtime;
+                end
+            join_none
+
+            // Back-to-back lines but for the holds in pass 16
             for (int i = 0; i < 8; i++) begin
                 lines[i] = new_line(10, 10);
                 send_line(lines[i]);
             end
             sample_hold = 1'b0;
 
-            // Learn the edge at which LINE_COUNT counts, and irq rises
+            // Learn the delay from the first two lines, and check that
+            // LINE_COUNT takes each line's event at the edge at which
+            // IRQ_STATUS does (Interface, Section 3.2): reads at even edges on
+            // the first line, at odd edges on the second
             for (int i = 0; i < 2; i++) begin
+                place_line(lines[i], i == 0, 1'b1, end_ps, held);
                 wait_position(lines[i].id, 20, 0);
                 clear_irq_status();
-                read_around_line_end(lines[i], REG_LINE_COUNT, i, count_offset[i]);
+                read_around_line_end(lines[i], REG_LINE_COUNT, i, end_ps, count_new);
+                line_event(lines[i], end_ps, rise);
+                if (count_new >= 0 && rise >= 0 && rise - 2 != count_new - 2 && rise - 2 != count_new - 1)
+                    fail($sformatf("line %0d: LINE_COUNT took the event at pclk edge %0d or %0d, IRQ_STATUS at %0d",
+                                   lines[i].id, count_new - 2, count_new - 1, rise - 2));
+                $display("NOTE line %0d held %0d cycles, IRQ_STATUS set at pclk edge %0d, LINE_COUNT read it first at %0d; delay %0.3f to %0.3f ns after the line's end",
+                         lines[i].id, held, rise - 2, count_new, event_delay_lo / 1000.0, event_delay_hi / 1000.0);
             end
-            count_first = (count_offset[0] < count_offset[1]) ? count_offset[0] : count_offset[1];
-            irq_first   = int'(irq_rise_edge - pclk_edge_after(last_line_done_at));
-            $display("NOTE LINE_COUNT first reads the event %0d edges after the line-done edge, irq rises %0d after",
-                     count_first, irq_first);
 
-            // The edges at which LINE_COUNT and IRQ_STATUS take the event
+            // The edges at which LINE_COUNT and IRQ_STATUS take the event,
+            // predicted from the time at which each line ends
             for (int i = 2; i < 8; i++) begin
                 int   offset;
                 logic expected;
 
+                place_line(lines[i], 1'b0, 1'b0, end_ps, held);
+                predicted = predicted_rise(end_ps);
                 wait_position(lines[i].id, 20, 0);
                 clear_irq_status();
                 apb_write(REG_LINE_COUNT, 32'h0);
                 offset = (i - 2) % 3 - 1;
-                if (i < 5) begin
+                if (i < 5)
                     // W1C of LINE_DONE one edge before, at, and one edge after the setting edge
-                    access_at_line_end(lines[i], 1'b1, REG_IRQ_STATUS, 32'h1, irq_first - 2 + offset);
+                    access_at_line_end(lines[i], 1'b1, REG_IRQ_STATUS, 32'h1, predicted - 2 + offset);
+                else
+                    // LINE_COUNT write one edge before, at, and one edge after the counting edge
+                    access_at_line_end(lines[i], 1'b1, REG_LINE_COUNT, 32'h0, predicted - 2 + offset);
+                line_event(lines[i], end_ps, rise);
+                if (rise >= 0 && rise != predicted)
+                    fail($sformatf("line %0d: irq rose at pclk edge %0d, predicted %0d", lines[i].id, rise, predicted));
+                $display("NOTE line %0d held %0d cycles, event predicted at pclk edge %0d, irq rose at %0d; delay %0.3f to %0.3f ns",
+                         lines[i].id, held, predicted - 2, rise, event_delay_lo / 1000.0, event_delay_hi / 1000.0);
+                wait_ns(300);
+                if (i < 5) begin
                     expected = offset <= 0;
-                    wait_ns(300);
                     expect_read(REG_IRQ_STATUS, 32'h1, {31'b0, expected},
                                 $sformatf("IRQ_STATUS write %0d edges from its event", offset));
                 end else begin
-                    // LINE_COUNT write one edge before, at, and one edge after the counting edge
-                    access_at_line_end(lines[i], 1'b1, REG_LINE_COUNT, 32'h0, count_first - 1 + offset);
-                    wait_ns(300);
                     expect_read(REG_LINE_COUNT, 32'hFFFF_FFFF, (offset <= 0) ? 32'h1 : 32'h0,
                                 $sformatf("LINE_COUNT write %0d edges from its event", offset));
                 end
@@ -2350,7 +2514,6 @@ package psp_bench_tests_pkg;
 
             merged_errors();
         endtask
-
         // ---------------------------------------------------------------------
         // Events closer than the handshake
         // ---------------------------------------------------------------------
