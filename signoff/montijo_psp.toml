@@ -4,8 +4,9 @@
 
 # The layout is closed at the 90 MHz grade (montijo_psp_90.toml). This
 # configuration signs the same layout and database off at the requirements'
-# 80 MHz, and differs from that one only in the pixel clock period and the
-# power goals.
+# 80 MHz, and differs from that one only in the pixel clock period, the
+# power goals and the planted faults, which run here (two of them, on the
+# line-done event path, at both grades).
 
 include = ["signoff/montijo_psp.limits.toml", "signoff/montijo_psp.common.toml"]
 design  = "design.json"
@@ -89,6 +90,20 @@ build   = "tclsh tests/cases/tied_height_bit.tcl build/ihp/montijo_psp.v"
 command = "make -o build/flow/final.odb -o build/ihp/montijo_psp.v -o build/ihp/equiv/pass ihp-compare CHECK_NETLIST=build/flow/final.v"
 says    = "cycles differ on the height stream"
 needs   = ["build/flow/final.v", "build/ihp/montijo_psp.v", "build/ihp/equiv/in/montijo_psp.v"]
+
+# The register_events run's hold on the edge of a line-done event, which
+# IRQ_STATUS and LINE_COUNT take at one pclk edge, and on the event winning
+# over a clear at that edge (Interface, Sections 3.2 and 4). The 90 MHz grade
+# plants both again.
+[[fault]]
+name  = "line_done_status_late"
+patch = "tests/cases/line_done_status_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "status_clear_wins"
+patch = "tests/cases/status_clear_wins.patch"
+fails = "bench"
 
 # The bench's hold on STATUS.RUNNING through the fillers of a line abandoned
 # in pass 31 (Interface, Section 3.2)

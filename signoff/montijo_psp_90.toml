@@ -5,8 +5,10 @@
 # The layout's own grade. It signs off the same layout and database as the
 # 80 MHz configuration (montijo_psp.toml), with the same locked limits, and
 # differs from it only in the pixel clock period (11.111 ns, in the design
-# description of the grade and in the modes) and in the power goals. The
-# planted faults are the project's tests and run with the 80 MHz grade.
+# description of the grade and in the modes), in the power goals, and in
+# its planted faults: the project's tests run with the 80 MHz grade, and only
+# the two faults of the line-done event path, which the bench must catch at
+# each grade, run here as well.
 include = ["signoff/montijo_psp.limits.toml", "signoff/montijo_psp.common.toml"]
 name    = "montijo_psp-90"
 design  = "build/grade_90/design.json"
@@ -46,3 +48,20 @@ max    = 64.0
 [[goal]]
 figure = "clock_power_mw"
 max    = 9.0
+
+# ------------------------------------------------------------------------------
+# Planted faults of the 90 MHz grade
+# ------------------------------------------------------------------------------
+
+# The register_events run's hold on the edge of a line-done event, which
+# IRQ_STATUS and LINE_COUNT take at one pclk edge, and on the event winning
+# over a clear at that edge (Interface, Sections 3.2 and 4)
+[[fault]]
+name  = "line_done_status_late"
+patch = "tests/cases/line_done_status_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "status_clear_wins"
+patch = "tests/cases/status_clear_wins.patch"
+fails = "bench"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : scan, reset and IHP comparison simulations
+# checks.mk : scan, reset, register-event and IHP comparison simulations
 # ==============================================================================
 
 CHECKS_DIR     = build/checks
@@ -28,9 +28,9 @@ IHP_MODELS    = $(IHP_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(IHP_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: checks scan-shift scan-ports reset-x ihp-compare
+.PHONY: checks scan-shift scan-ports reset-x ihp-compare event-sweep event-sweep-short event-faults
 
-checks: scan-shift scan-ports reset-x ihp-compare
+checks: scan-shift scan-ports reset-x ihp-compare event-sweep event-faults
 
 # A run passes only with exit code 0 and its own pass line in the log.
 # $(1) log, $(2) pass word
@@ -137,3 +137,41 @@ ihp-compare: $(IHP_DIR)/equiv/pass $(CHECK_NETLIST) $(IHP_NETLIST) tests/ihp_com
 	    --top montijo_psp_tb --top ihp_compare_tb $(wordlist 2,99,$(WORKLOAD_RUN)) +weight=$(COMPARE_WEIGHT) \
 	    > $(COMPARE_DIR)/run_weight.log 2>&1; \
 	    $(call check_verdict,$(COMPARE_DIR)/run_weight.log,COMPARE)
+
+# ------------------------------------------------------------------------------
+# The register_events run across pixel periods and pclk phases
+# ------------------------------------------------------------------------------
+
+# The run predicts each line's event edge from the time at which that line
+# ends (Specification, Section 11.1), so it must pass at both speed grades,
+# at 85 MHz between them, and at any pclk phase: the eight phases at which the
+# release 2.0 run failed at 90 MHz, and three at 80 and 85 MHz each. The short
+# form, one phase at each period, runs in make test.
+EVENT_SWEEP       = 11.111:2.7 11.111:5.0 11.111:8.0 11.111:11.0 11.111:14.0 11.111:17.0 \
+                    11.111:20.0 11.111:23.0 12.5:2.7 12.5:11.0 12.5:20.0 11.765:2.7 11.765:11.0 \
+                    11.765:20.0
+EVENT_SWEEP_SHORT = 11.111:2.7 12.5:11.0 11.765:20.0
+
+# Planted faults of the event path, each of which must fail the run at both
+# speed grades
+EVENT_FAULTS     = line_done_status_late status_clear_wins
+EVENT_FAULT_RUNS = 11.111:2.7 12.5:11.0
+EVENT_FAULT_DIR  = $(CHECKS_DIR)/event_faults
+
+event-sweep:
+	@$(MAKE) --no-print-directory event-runs EVENT_RUNS="$(EVENT_SWEEP)" EVENT_DIR=$(CHECKS_DIR)/event_sweep
+
+event-sweep-short:
+	@$(MAKE) --no-print-directory event-runs EVENT_RUNS="$(EVENT_SWEEP_SHORT)" \
+	    EVENT_DIR=$(CHECKS_DIR)/event_sweep_short
+
+# Each fault on a copy of the RTL, which must fail every run
+event-faults: $(foreach fault,$(EVENT_FAULTS),tests/cases/$(fault).patch)
+	@for fault in $(EVENT_FAULTS); do \
+	    copy=$(EVENT_FAULT_DIR)/$$fault/source; \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	    patch -s -d $$copy -p1 < tests/cases/$$fault.patch || exit 1; \
+	    echo "event-faults: $$fault"; \
+	    $(MAKE) --no-print-directory event-runs SIM_ROOT=$$copy/ EVENT_RUNS="$(EVENT_FAULT_RUNS)" \
+	        EVENT_EXPECT=fail EVENT_DIR=$(EVENT_FAULT_DIR)/$$fault || exit 1; \
+	done
