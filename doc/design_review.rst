@@ -418,3 +418,25 @@ at ff and the memory clock lead bounds, and found them right.
        39.0 and 8.0 mW at 80 MHz and 64.0, 39.5 and 9.0 mW at 90 MHz
        (Specification, Section 5.4).
      - Both grades' power goals in their sign-offs (Run 032).
+   * - 26
+     - The bench's ``register_events`` run learned the ``pclk`` edge of a
+       line-done event as a count of edges from the line's end on two lines
+       and expected the same count on six more. That holds only while lines
+       end at one ``pclk`` phase, at 12.5 ns alone. At 11.111 ns the run
+       failed at all eight ``pclk`` phases tried, 2.7 to 23 ns (one of them
+       also on its own prediction of a line's end), and passed at the three
+       tried at 12.5 ns, on the same RTL (Run 032, Section 3). It also learned
+       the IRQ_STATUS and LINE_COUNT edges apart, so it passed a design in
+       which one register takes the event an edge after the other.
+     - serious
+     - The run predicts each line's event edge from the time at which that
+       line ends, with the delay learned as an interval of time from the
+       ``irq`` rise of every line, and holds each line a few cycles in pass
+       16 so that the prediction is unique. Both registers are held to the
+       one edge that the interface gives. Every check of the run stays, on
+       the same six lines (Specification, Section 11.1).
+     - The sweep at eight phases at 11.111 ns, three at 12.5 ns and three at
+       11.765 ns (``make event-sweep``, short form in ``make test``); the
+       planted faults ``line_done_status_late`` and ``status_clear_wins`` at
+       both grades (``make event-faults`` and both sign-offs); the bench,
+       netlist, coverage and mutant checks of both grades (Run 033).

@@ -146,7 +146,7 @@ and STATUS.COEF_ERROR show IRQ_STATUS[1] and IRQ_STATUS[2]. STATUS follows
 the pixel domain through synchronizers, two or three ``pclk`` cycles late.
 
 IRQ_STATUS.LINE_DONE is set when the beat with ``m_height_tlast`` is
-transferred, and LINE_COUNT counts the same event. The error bits are set by
+transferred, and LINE_COUNT counts the same event at the same ``pclk`` edge. The error bits are set by
 the framing faults of Section 2.1, and stay set until they are cleared.
 ``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE bit by bit.
 

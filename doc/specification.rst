@@ -782,6 +782,13 @@ specification's limits hold 53,000 cells, twice the corrected size, as the
 planned size that bounds synthesis, and the design is neither padded nor
 cut to meet a figure.
 
+From release 3.0 the planned size follows the 3.0 netlist: 28,217 placed
+cells and 480 spare cells (Run 032), 7% over the 26,400 above. The reason is
+faster arithmetic, which synthesis gives the arctangent, height, unwrapper,
+fusion, divider and accumulator units at the 90 MHz grade's period of
+11.111 ns (Section 4.4), with no rank moved and the RTL unchanged. The
+cells' area grows by 5,703 um2 at placement (Section 8.2).
+
 8.2 Outline
 -----------
 
@@ -1138,8 +1145,8 @@ Run                    Content
 ``reset_events``       resets after an odd and an even number of line ends, and a pixel
                        reset just before and just after each kind of event
 ``register_events``    IRQ_STATUS and LINE_COUNT accesses at the edge of an event and one
-                       edge either side, and bursts of two and of six sample errors inside
-                       one handshake
+                       edge either side, the edge predicted from each line's end, and
+                       bursts of two and of six sample errors inside one handshake
 ``config_resets``      a reset in each of the twelve ``pclk`` cycles after a configuration
                        write
 ``config_timing``      the register map, RATIO and WEIGHT written in pass 31 and in pass 0,
@@ -1199,15 +1206,42 @@ consecutive beats. Framing faults are sent only while the output is not
 stalled, because the sequencer stops behind a stall and would move the
 event out of its window.
 
-The ``register_events`` run learns the ``pclk`` edge at which a line-done
-event arrives on two lines and expects it at the same offset on six more.
-That holds while back-to-back lines end every 4,096 ``pclk`` cycles at one
-phase, that is at the 12.5 ns pixel period alone. At the 90 MHz grade a
-line is 3,640.85 ``pclk`` cycles, the phase moves 3.7 ns a line, and the run
-fails at every ``pclk`` phase tried on the same RTL that passes it at
-80 MHz, while the event windows above are met. The bench is locked, so the
-90 MHz grade's sign-off stands open on that run and on the coverage and
-mutant checks that need every run to pass (Run 032).
+From release 3.0 the ``register_events`` run predicts, for each line, the
+``pclk`` edge at which its line-done event sets IRQ_STATUS and LINE_COUNT
+from the time at which that line ends. The event crosses by the toggle
+crossing of Section 7.3, so it reaches the registers at the first ``pclk``
+edge at least a fixed delay after the line's last beat, whatever the phase
+of the two clocks. The run learns that delay as an interval of time from the
+rise of ``irq`` on every line, and predicts the ``irq`` rise of a line, and
+two edges before it the event edge, as the one edge that every delay in the
+interval gives for the time at which the line ends. Each line after the
+first is held for 0 to 63 cycles in pass 16: the second where a ``pclk``
+edge splits the interval learned on the first most evenly, and each of the
+six tested lines where its prediction keeps the widest margin from the
+edges on either side. The run checks that each line ends at its predicted
+``pix_clk`` edge and that ``irq`` rises at the predicted ``pclk`` edge, and,
+on the first two lines, that LINE_COUNT takes the event at the edge at which
+IRQ_STATUS does (Interface, Section 3.2), from reads two edges apart. On the
+six tested lines it writes LINE_DONE of IRQ_STATUS one edge before, at and
+one edge after the event edge, and LINE_COUNT in the same way, as in release
+2.0. No line needs to end at a given ``pclk`` phase. The release 2.0 run
+learned the event edge as a count of ``pclk`` edges on two lines and
+expected it at the same count on six more, which holds only while lines end
+at one phase, that is at 12.5 ns alone; at 11.111 ns it failed at every
+``pclk`` phase tried (Run 032).
+
+The run passes on the RTL at eight ``pclk`` phases at 11.111 ns, three at
+12.5 ns and three at 11.765 ns (85 MHz) (``make event-sweep``; one phase at
+each period in ``make test``), and at both grades in the sign-off, on the
+RTL and on both netlists (Run 033). Two planted faults of the event path
+fail it at both grades, in the sign-off and in ``make event-faults``:
+IRQ_STATUS taking the line-done event one ``pclk`` edge after LINE_COUNT
+(``line_done_status_late``), which the release 2.0 run passed, since it
+learned the two registers' edges apart, and a clear that wins over the event
+on the same edge (``status_clear_wins``). Because the run learns the delay,
+it cannot see a crossing that takes the event one ``pclk`` edge later in
+both registers: the event window above bounds that delay, and Section 7.3
+gives the crossing.
 
 Every mutant of the sign-off command's draw is caught (Run 015). The three
 that survived before changed only memory accesses that no port shows: a
@@ -1227,6 +1261,10 @@ scan shift             a pattern shifted through each of the eight chains of the
                        netlist, checked for length and content at ``scan_out``
 scan ports             from release 3.0, the proof behind the functional mode's scan port
                        exceptions on the layout's netlist (Section 7.4)
+register events        from release 3.0, the bench's ``register_events`` run on the RTL at
+                       14 pairs of pixel period and ``pclk`` phase, and on two planted
+                       faults of the event path at both grades, where it must fail
+                       (Section 11.1)
 four-state reset       the RTL in four states, with no control output unknown after either
                        reset
 IHP comparison         the bench's ``workload`` run on the routed sky130 netlist, once as it
@@ -1264,7 +1302,9 @@ Section 5.3. A port-1 gate enable one cycle late in the sine and cosine
 memories (``memory_gate_enable_late``), and a read of the sums memory at the
 address being written in that cycle (``read_meets_write``), each fail the
 bench (Run 030). A chain head whose scan enable is taken from its own data
-net fails the scan-port check (``scan_enable_from_logic``, Run 032). The IHP
+net fails the scan-port check (``scan_enable_from_logic``, Run 032). The
+two faults of the line-done event path fail ``register_events`` at both
+grades (Section 11.1, Run 033). The IHP
 comparison repeats the workload with WEIGHT at its
 reset value, since a random SHIFT of 11 keeps every confidence under 128,
 and it reports the height bits that never change in the compared beats. None
