@@ -33,4 +33,15 @@ if {[routed [ord::get_db_block]]} {
 }
 
 write_sdc -digits 4 $::env(HANDOFF_OUT)
+
+# The release, mode and grade go into the file's first line
+if {[info exists ::env(HANDOFF_TITLE)]} {
+    set channel [open $::env(HANDOFF_OUT) r]
+    set text [read $channel]
+    close $channel
+    set channel [open $::env(HANDOFF_OUT) w]
+    puts $channel "# $::env(HANDOFF_TITLE)"
+    puts -nonewline $channel $text
+    close $channel
+}
 puts "handoff: [file tail $::env(HANDOFF_SDC)] written for $database"

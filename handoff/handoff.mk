@@ -10,6 +10,9 @@ HANDOFF_MODES   = func shift
 HANDOFF_GRADES  = 80 90
 HANDOFF_PERIOD_80 = 12.5
 HANDOFF_PERIOD_90 = $(GRADE_90_PERIOD)
+# The release that these views belong to, named in the manifest and in the
+# first line of each constraints file
+HANDOFF_RELEASE   = 3.0
 
 # The routed database once it exists, else the placed one
 ROUTED_DB          ?= $(FLOW_RESULTS)/final.odb
@@ -86,12 +89,14 @@ $(HANDOFF_DIR)/montijo_psp.%.lib $(HANDOFF_DIR)/montijo_psp.%.spef: \
 $(HANDOFF_DIR)/montijo_psp.%_80.sdc: handoff/constraints.tcl flow/settings.tcl constraints/%.sdc $(HANDOFF_DB) \
                                      $(HANDOFF_SOURCES)
 	$(call handoff_session,constraints,constraints_$*_80,PIX_CLK_PERIOD=$(HANDOFF_PERIOD_80) \
-	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
+	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@ \
+	    HANDOFF_TITLE="montijo_psp release $(HANDOFF_RELEASE): mode $* at the 80 MHz grade (pix_clk $(HANDOFF_PERIOD_80) ns)")
 
 $(HANDOFF_DIR)/montijo_psp.%_90.sdc: handoff/constraints.tcl flow/settings.tcl constraints/%.sdc $(HANDOFF_DB) \
                                      $(HANDOFF_SOURCES)
 	$(call handoff_session,constraints,constraints_$*_90,PIX_CLK_PERIOD=$(HANDOFF_PERIOD_90) \
-	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@)
+	    HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@ \
+	    HANDOFF_TITLE="montijo_psp release $(HANDOFF_RELEASE): mode $* at the 90 MHz grade (pix_clk $(HANDOFF_PERIOD_90) ns)")
 
 # ------------------------------------------------------------------------------
 # GDS, pin order and IHP reference
@@ -146,7 +151,7 @@ $(HANDOFF_RUN)/hold_%.txt: handoff/paths.tcl constraints/func.sdc $(HANDOFF_DIR)
 # ------------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
-	{ echo "montijo_psp hand-off views"; \
+	{ echo "montijo_psp hand-off views of release $(HANDOFF_RELEASE), one layout at the 90 and 80 MHz grades"; \
 	  echo "database  $(HANDOFF_DB)"; \
 	  echo "gds       $(HANDOFF_GDS_SOURCE)"; \
 	  echo "ihp       $(HANDOFF_IHP)"; \
