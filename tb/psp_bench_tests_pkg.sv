@@ -2250,7 +2250,7 @@ package psp_bench_tests_pkg;
             return longint'(at / 1ps);
         endfunction
 
-        // The time of pclk rising edge number, as the bench counts them
+        // The time of the pclk rising edge of a number, as the bench counts edges
         function longint pclk_edge_ps(input longint number);
             return to_ps(pclk_phase_ns * 1ns) + (number - 1) * to_ps(pclk_period_ns * 1ns);
         endfunction
@@ -2371,7 +2371,7 @@ package psp_bench_tests_pkg;
             if (upper < event_delay_hi)
                 event_delay_hi = upper;
             if (event_delay_lo >= event_delay_hi)
-                fail($sformatf("the line-done event of line %0d came at pclk edge %0d, which no delay learned from the earlier lines gives",
+                fail($sformatf("line %0d: irq rose at pclk edge %0d, which no delay learned from the earlier lines gives",
                                line.id, rise));
         endtask
 
@@ -2514,6 +2514,7 @@ package psp_bench_tests_pkg;
 
             merged_errors();
         endtask
+
         // ---------------------------------------------------------------------
         // Events closer than the handshake
         // ---------------------------------------------------------------------
