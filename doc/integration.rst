@@ -13,11 +13,10 @@ connects to it unchanged. What each port carries is given in the Interface,
 Section 1. From release 3.0 one layout serves two speed grades of the pixel
 clock, 90 MHz and 80 MHz, each signed off on its own (Specification,
 Section 4.4). The chip picks the grade by the clock it drives and by the
-grade's constraints and Liberty figures; nothing in the block changes. The
-3.0 layout is a candidate: its 90 MHz sign-off stands open on one run of
-the locked testbench (Specification, Section 11.1), so release 2.0 stays
-the current release, and the figures of release 2.0 given below beside
-those of 3.0 are those of the layout in use.
+grade's constraints and Liberty figures; nothing in the block changes.
+Release 3.0 (layout commit ``a137fd5``, RTL of ``911e9d9``) is the current
+release, signed off at both grades (Run 034); release 2.0 is the earlier
+one, and its figures stand below beside those of 3.0 for comparison.
 
 The main physical figures are given in the following table.
 
@@ -109,11 +108,11 @@ of its port (Specification, Section 5.2). The chip sees no new port, pin or
 clock, and ``test_mode`` does not open these gates.
 
 The block's insertion delay, the mean clock arrival at its registers, is
-given in the following table from the release 3.0 sign-off (Run 032), with
-release 2.0 (Run 030) beside it. It is the same at both grades. The stripe fabric balances its own clock
-against these figures, and the port budgets of Section 5 count from the
-same mean arrival. The Liberty views of Section 6 carry the latency and the
-checks at each pin.
+given in the following table from the release 3.0 sign-off (Runs 032 and
+034), with release 2.0 (Run 030) beside it. It is the same at both grades.
+The stripe fabric balances its own clock against these figures, and the port
+budgets of Section 5 count from the same mean arrival. The Liberty views of
+Section 6 carry the latency and the checks at each pin.
 
 ==============  ===============  ===============  ===============  ===============
 Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk``, ns  ``pclk``, ns
@@ -197,12 +196,12 @@ edge.
 ----------
 
 The supply is 1.80 V nominal (1.60 V at the slow corner, 1.95 V at the fast
-one). The block's power figure has two parts. Liberty gives the power of
-the cells and the macros at the workload's activity, and the specification's
-limits add a fixed 4 mW for each macro (32.0 mW). The power of release
-3.0 at the typical corner on the sustained workload is given at both grades
-in the following table, from the sign-off of each grade (Run 032), beside
-release 2.0 (Run 030, 80 MHz).
+one). The block's power figure has two parts. Liberty gives the power of the
+cells and the macros at the workload's activity, and the specification's
+limits add a fixed 4 mW for each macro (32.0 mW). The power of release 3.0
+at the typical corner on the sustained workload is given at both grades in
+the following table, from the sign-off of each grade (Runs 032 and 034),
+beside release 2.0 (Run 030, 80 MHz).
 
 ===============================  ============  ============  ============  ================================
 Part                             2.0, 80 MHz   3.0, 80 MHz   3.0, 90 MHz   Goal of 3.0, 80 / 90 MHz
@@ -273,23 +272,23 @@ comes from a simulation without cell delays, so glitch power is left out,
 and the SRAM figures rest on the typical-only view.
 
 The specification allows a static IR drop of 3% of the supply on each rail,
-at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to the
-block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid. The
-block's sign-off holds it to that share. Its own drop, from the met5 straps
-to the cells, is 0.012% (0.22 mV) on VGND and 0.013% (0.24 mV) on VPWR in
-the 3.0 layout at 90 MHz, and 0.011% and 0.012% at 80 MHz (Run 032;
-0.011% and 0.016% in release 2.0), an estimate on the SRAM view.
+at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to
+the block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid.
+The block's sign-off holds it to that share. Its own drop, from the met5
+straps to the cells, is 0.012% (0.22 mV) on VGND and 0.013% (0.24 mV) on
+VPWR in the 3.0 layout at 90 MHz, and 0.011% and 0.012% at 80 MHz (Runs 032
+and 034; 0.011% and 0.016% in release 2.0), an estimate on the SRAM view.
 
-At the 90 MHz power, every segment and via of the grid below met5 carries
-at most 62.0% of its average current limit in the technology LEF, with
-wires taken at their layer's minimum width and vias as a single cut
-(``make check-supply-current``, Run 032; 59.7% in release 2.0 at 80 MHz,
+At the 90 MHz power, every segment and via of the grid below met5 carries at
+most 62.0% of its average current limit in the technology LEF, with wires
+taken at their layer's minimum width and vias as a single cut (``make
+check-supply-current``, Runs 032 and 034; 59.7% in release 2.0 at 80 MHz,
 71.4% in release 1.1). The worst is the via4 from a memory's ring stripe to
 its met5 strap, at 1.55 mA against 2.49 mA a cut; the real vias there have
 several cuts. The worst met4 segment carries 0.94 mA, 46% of the limit at
-the minimum width of 0.3 um and about 9% at the straps' 1.6 um. The analysis feeds every met5 strap along its length, so
-the current in the straps themselves is the chip grid's to judge with its
-bumps.
+the minimum width of 0.3 um and about 9% at the straps' 1.6 um. The analysis
+feeds every met5 strap along its length, so the current in the straps
+themselves is the chip grid's to judge with its bumps.
 
 5. Timing at the ports
 ======================
@@ -338,7 +337,9 @@ netlist with its SPEF.
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
 file with its source database and checksum in ``MANIFEST.txt``. Views are
 built, never committed. The views of release 3.0 were built by ``make
-signoff`` from a clean clone of commit ``a137fd5`` (Run 032), those of
+signoff`` from a clean clone of commit ``3511a4b``, which holds the layout
+of ``a137fd5`` and the mended testbench (Run 034), and name the release in
+``MANIFEST.txt`` and in the first line of each constraints file; those of
 release 2.0 from commit ``b8f12b8`` (Run 030), those of release 1.1 from
 commit ``18e607a`` (Run 027) and those of release 1.0 from commit
 ``a5e0678`` (Run 018). From release 3.0 the constraints come once for each
@@ -477,7 +478,7 @@ layer below it, met5, the pins and the outline stay as they are.
 
 The stage was tried on a change of the ID register's revision field, which
 was signed off as a variant and not released (Run 026 on release 1.1, Run
-029 on release 2.0, Run 032 on release 3.0).
+029 on release 2.0, Runs 032 and 034 on release 3.0).
 
 A change file names cells and nets of one synthesized netlist and of the
 routed database's buffering, and synthesis renames them from one release to
@@ -486,7 +487,7 @@ commit, therefore serves the masks of release 1.1 only, and that of release
 2.0 the masks of release 2.0 only. The trial change file was written again
 for the routed database of release 2.0 (Run 029) and of release 3.0
 (Run 031), and the release 3.0 variant is signed off at 90 MHz, the
-layout's own grade (Run 032).
+layout's own grade (Run 034).
 
 8. Not checked by the block's sign-off
 ======================================

@@ -290,7 +290,8 @@ of them (Section 4.4).
 ----------------
 
 From release 3.0 one layout signs off at two grades of ``pix_clk``: 90 MHz
-(11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns). The
+(11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns), each
+with SIGNOFF PASS and the release bars passed (Run 034). The
 latency stays 44 cycles and a line 8,192 cycles at both. The 90 MHz grade
 takes 1.389 ns from every full-cycle path and 0.694 ns from the half-period
 memory reads.
@@ -302,7 +303,8 @@ parasitics of its sign-off, timed at 11.111 ns with the 2.0 constraints
 Section 4.3, and the depth is the number of combinational cells on the
 position's worst path. 258 register ends in 22 positions are short, besides
 the scan ports (Section 7.4). The last two columns give the same positions
-in the release 3.0 layout at 90 MHz (Run 031; Run 032 for the release).
+in the release 3.0 layout at 90 MHz (Run 031; Runs 032 and 034 for the
+release).
 
 ==========================  ====  ==========  ====  =====  ==========  =====
 Position                    Rank  2.0 slack   Ends  Depth  3.0 slack   Depth
