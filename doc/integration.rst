@@ -16,7 +16,9 @@ Section 4.4). The chip picks the grade by the clock it drives and by the
 grade's constraints and Liberty figures; nothing in the block changes.
 Release 3.0 (layout commit ``a137fd5``, RTL of ``911e9d9``) is the current
 release, signed off at both grades (Run 034); release 2.0 is the earlier
-one, and its figures stand below beside those of 3.0 for comparison.
+one, and its figures stand below beside those of 3.0 for comparison. Every
+release, with the commit to rebuild it from and its figures, is given in
+Section 9.
 
 The main physical figures are given in the following table.
 
@@ -483,11 +485,13 @@ was signed off as a variant and not released (Run 026 on release 1.1, Run
 A change file names cells and nets of one synthesized netlist and of the
 routed database's buffering, and synthesis renames them from one release to
 the next. The metal-only path of release 1.1, with the change file of its
-commit, therefore serves the masks of release 1.1 only, and that of release
-2.0 the masks of release 2.0 only. The trial change file was written again
-for the routed database of release 2.0 (Run 029) and of release 3.0
-(Run 031), and the release 3.0 variant is signed off at 90 MHz, the
-layout's own grade (Run 034).
+commit, therefore serves the masks of release 1.1 only, that of release
+2.0 the masks of release 2.0 only, and that of release 3.0 the masks of
+release 3.0 only. The trial change file was written again for the routed
+database of release 2.0 (Run 029) and of release 3.0 (Run 031), and the
+release 3.0 variant is signed off at 90 MHz, the layout's own grade
+(Run 034). Section 9 names the commit that holds each release's change
+file.
 
 8. Not checked by the block's sign-off
 ======================================
@@ -526,3 +530,204 @@ must cover them.
   bumps.
 * Timing between the block and the chip in ``shift`` through the Liberty
   views, which hold ``func`` only (Section 5).
+
+9. Releases
+===========
+
+9.1 Release table
+-----------------
+
+The releases are given in the following table. Each release's layout is
+rebuilt by ``make signoff`` from a clean checkout of the commit named for it
+under "Rebuilt from".
+
+=======  ============  ===========  ====================  ==========================================
+Release  Layout        Rebuilt      Runs                  Content
+                       from
+=======  ============  ===========  ====================  ==========================================
+1.0      ``a5e0678``   ``a5e0678``  018, 019; 021 to 024  the block, signed off
+1.1      ``18e607a``   ``18e607a``  025 to 027            1.0 with spare cells and the metal-only
+                                                          ECO stage, signed off
+2.0      ``b8f12b8``   ``b8f12b8``  028 to 030            1.1 with a clock gate at every memory
+                                                          clock pin and the clock trim, RTL of
+                                                          ``911e9d9``, signed off at 80 MHz
+3.0      ``a137fd5``   ``3511a4b``  031 to 034            2.0 at 90 and 80 MHz by faster
+                                                          arithmetic, no clock trim, the same RTL,
+                                                          the mended ``register_events`` run;
+                                                          signed off at both grades
+=======  ============  ===========  ====================  ==========================================
+
+9.2 Release 3.0
+---------------
+
+Release 3.0 is the current release: a 90 MHz speed grade of the block,
+signed off as one layout at two grades of the pixel clock, 90 MHz
+(11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns). Its
+layout is that of commit ``a137fd5``, its RTL that of commit ``911e9d9``
+(unchanged since release 2.0), and its testbench that of commit
+``3511a4b``. From a clean clone of ``3511a4b`` with an empty ``build/``,
+beside the locked limits, ``make signoff`` gave SIGNOFF PASS at 80 MHz, at
+90 MHz and for the trial ECO variant, and ``make release`` passed the
+release bars at both grades (Run 034).
+
+The ports, pin order, latency of 44 cycles, 8,192 cycles a line, outline,
+macros and their places, limits and the locked parts of the bench are those
+of release 2.0, for a camera whose frame store reads at 90 MHz (10,986
+lines per second). The grade is closed by faster arithmetic alone. A table
+of each short rank position of release 2.0 at 90 MHz, with the cost of
+each way to close it, showed 258 register ends in 22 positions short by up
+to 0.74 ns, more positions than the 11 free ranks. Synthesis at the grade's
+period builds their adders, comparisons and products faster for about
+5,700 um2 at placement and closes every one with more than 1 ns to spare,
+so no rank moves and the RTL is unchanged (Specification, Section 4.4). In
+the functional mode the scan ports' setup checks are false paths, with a
+proof on the netlist in every sign-off (Specification, Section 7.4). The
+clock trim of release 2.0 is left out, since at 90 MHz it gained no setup
+slack and cost 0.05 ns of hold. The IHP reference netlist gives the same
+outputs as the routed sky130 netlist on the bench's sustained workload,
+beat for beat and cycle for cycle, at two WEIGHT settings (Run 034).
+
+The bench's ``register_events`` run of release 2.0 learned the ``pclk``
+edge of a line-done event as a count of edges on two lines, which holds
+only while lines end at one ``pclk`` phase, that is at 12.5 ns, and it
+failed at every phase tried at 11.111 ns (Run 032). The run now learns the
+event's delay as an interval of time from the ``irq`` rise of every line
+and holds each line a few cycles so that the edge is predicted uniquely
+(Specification, Section 11.1). It passes at eight ``pclk`` phases at
+11.111 ns, three at 12.5 ns and three at 11.765 ns (``make event-sweep``),
+and it fails at both grades on two planted faults of the event path, one
+of which the release 2.0 run passed (Run 033). Only the tests package
+changed; the other bench files, the reference model and the limits are
+those of the lock.
+
+The RTL is frozen as it stands at ``911e9d9``. Any later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and a
+functional change after the base layers are made goes through ``eco/``
+(Section 7.2). The frozen outline has a core of 1,850.6 x 1,156.0 um
+(2,139,270 um2) and a die of 1,860.7 x 1,166.9 um (2,171,214 um2). The
+planned size was corrected after the first synthesis, since no arctangent
+iteration count in the allowed range comes near the request's estimate of
+about 37,000 placed cells, and from release 3.0 it follows the 3.0 netlist
+(Specification, Section 8.1).
+
+The channel mouths stay an open observation of release 3.0. The aim of no
+area over 100% at the first global route is unmet (2.6% of the die over,
+the tightest area at 129% on the flow's own draw). Over the same ten
+placement draws as release 2.0, the lane 0 mouth reads 0.9 points lower and
+the centre and lane 1 mouths 1.4 and 1.5 points higher, differences that
+lie within about one standard error of the paired differences; the tightest
+area reads 3.3 points higher (standard error 2.2), and the share of the die
+over 100% is +1.0 point, with a standard error of 0.6 (Run 031). The mouths
+are therefore not shown to be no worse than release 2.0's. The cause is the
+2% more cell area of the faster arithmetic in the same outline; one other
+synthesis tried was not better. Detailed routing ends clean.
+
+Release 3.0 is rebuilt with ``git checkout 3511a4b`` (or the latest
+commit, since later commits change only records and documents) and ``make
+signoff``, then ``make release`` for the bars. Commit ``3511a4b`` holds the
+layout scripts, constraints and RTL of ``a137fd5`` and builds the same
+layout. Its metal-only ECO path, with the change file of that commit,
+serves the masks of release 3.0 only.
+
+9.3 Earlier releases
+--------------------
+
+Each metal-only ECO path serves only the masks of its own release, since a
+change file names cells and nets that synthesis renames from one release to
+the next (Section 7.2).
+
+Release 2.0 is rebuilt with ``git checkout b8f12b8`` and ``make signoff``;
+it signs off at 80 MHz only. Its figures were setup +0.285 ns at ss, hold
++0.065 ns at ff, 26,007 placed cells and 480 spares, 297,374 um2 of cells,
+58.0 mW and an IR drop of 0.016% (Run 030). Its metal-only ECO path, with
+the change file of that commit, serves the masks of release 2.0 only:
+synthesis at the 90 MHz grade renamed the cells and nets of release 3.0,
+whose change file is its own.
+
+Release 1.1 is rebuilt with ``git checkout 18e607a`` and ``make signoff``.
+Its figures were setup +0.388 ns at ss, hold +0.096 ns at ff, 26,004 placed
+cells and 480 spares, 294,226 um2 of cells, 70.3 mW and an IR drop of
+0.017% (Run 027). Its metal-only ECO path serves the masks of release 1.1
+only.
+
+Release 1.0 is rebuilt with ``git checkout a5e0678`` (or ``0c9771a``, its
+last commit, which builds the same layout) and ``make signoff``. Its
+figures were setup +0.338 ns at ss, hold +0.097 ns at ff, 26,012 placed
+cells, 290,297 um2 of cells, 70.3 mW and an IR drop of 0.016% (Run 018).
+
+10. Building and make targets
+=============================
+
+The test command is ``make test``, which CI runs through ``.ci/run``. It
+runs the lock, design, bench and mutant checks of the sign-off command,
+every bench run in the four-state simulator, the ``register_events`` run at
+one ``pclk`` phase at each of 11.111, 12.5 and 11.765 ns and on its two
+planted faults at 11.111 and 12.5 ns, synthesis, the layout through
+detailed placement, the floorplan check, the memory gate check, the supply
+current check on its failing case, the equivalence proof of the placed
+netlist, the early sign-off of the constraints and the scan-port proof of
+the placed netlist.
+
+``make signoff`` rebuilds everything from the committed files to GDS at the
+90 MHz grade, runs the project's own checks, writes the hand-off views, runs
+the whole sign-off at 80 MHz (``signoff/montijo_psp.toml``) and at 90 MHz
+(``signoff/montijo_psp_90.toml``), lists the late ends by rank position,
+checks the supply currents of the 90 MHz IR drop analysis, and then builds
+and signs off the trial ECO as its own variant at 90 MHz. ``make release``
+then runs the sign-off command's release bars on that layout at both
+grades. The main targets are given in the following table; the rules that
+run the installed tools themselves are listed in Montijo-PSP tool bindings,
+Section 3.
+
+========================  ========================================================
+Target                    Result
+========================  ========================================================
+``test``                  what CI runs, as above
+``synth``                 sky130 netlist, ``build/synth/montijo_psp.v``
+``synth-ihp``             IHP reference netlist, ``build/ihp/montijo_psp.v``
+``place``                 placed layout with scan chains, ``build/flow``
+``gds``                   routed layout and GDS, ``build/flow/final.*``
+``sim``                   every bench run in the four-state simulator
+``checks``                scan shift, scan-port proof, four-state reset, IHP
+                          comparison, register-event sweep and faults
+``event-sweep``           ``register_events`` at 14 pairs of pixel period and
+                          ``pclk`` phase (``event-sweep-short``: 3)
+``event-faults``          ``register_events`` on each planted fault of the event
+                          path at both grades, where it must fail
+``scan-ports``            the proof behind the scan ports' setup exceptions in
+                          ``func``, on the layout's netlist
+``check-floorplan``       floorplan and scan targets of the placed design
+``check-clocks``          skew, insertion delay, SRAM clock lead and the gate at
+                          each SRAM clock pin
+``check-memory-gates``    gate area behind each SRAM input, from the kit's
+                          transistor netlist, against the abstract's
+``check-supply-current``  current of each supply segment and via against the
+                          LEF's limits, after the sign-off run
+``handoff``               GDS, LEF, Liberty and SPEF by corner, netlist, SDC by
+                          mode and grade, pin order and IHP netlist,
+                          ``build/handoff``
+``paths``                 five worst setup ends at each grade and hold ends of the
+                          routed layout, and the five worst register and memory
+                          paths of ``func`` at each grade
+``rank-positions``        late ends of the routed layout at 90 MHz by rank
+                          position, ``build/rank``
+``layout-picture``        ``doc/layout.png`` and ``doc/spares.png``
+``eco-source``            the patched copy of ``eco/$(ECO).patch`` (``ECO``
+                          defaults to the trial, ``id_revision``)
+``eco-sim``               bench runs on that copy
+``eco-synth``             synthesis of that copy and its proof
+``eco-metal``             the metal-only change ``eco/$(ECO).changes`` on the
+                          routed layout, ``build/eco/$(ECO)/flow``
+``eco-signoff``           the ECO variant's whole sign-off
+``signoff-90``            the whole sign-off of the 90 MHz grade alone
+``signoff``               all of the above and the whole sign-off runs
+                          (``SIGNOFF_FLAGS=--record`` records their figures)
+``release``               the sign-off command's release bars on that layout, at
+                          both grades
+========================  ========================================================
+
+``PIX_CLK_PERIOD`` sets the pixel clock period of the constraints, 11.111 ns
+(the layout's grade) when it is not set; the sign-off configurations set it
+for each grade. The bad inputs on which each own check is seen to fail are
+in ``tests/cases``. No test file is taken from elsewhere, so there is no
+``tests/fixtures``.
