@@ -34,7 +34,7 @@ all: place
 
 test: ci
 
-ci: lock sim event-sweep-short event-faults synth place check-floorplan check-memory-gates supply-current-case equiv-layout early \
+ci: lock sim event-sweep-short event-faults synth place check-floorplan check-sram-reads check-memory-gates supply-current-case equiv-layout early \
     scan-ports function
 	@echo "ci: every stage passed"
 
@@ -58,7 +58,7 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 # Every result from the committed files, then the sign-off command and the
 # project's own checks on the routed layout, at both speed grades of the
 # one layout: 80 MHz (the block's configuration) and 90 MHz (the layout's own)
-signoff: gds synth-ihp check-floorplan check-clocks check-memory-gates
+signoff: gds synth-ihp check-floorplan check-sram-reads check-clocks check-memory-gates
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
 	$(MAKE) paths

@@ -61,10 +61,16 @@ set_max_transition 1.5 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM has a typical view only, which stands in at every corner
+# The SRAM has a typical view only, which stands in at every corner. Its
+# read arcs, its only delay arcs, are late-derated to the access measured on
+# the macro's transistor netlist at ss, 1.60 V, 100 C with 20 fF on each
+# read data pin, 3.94 ns, plus 10%: 4.33 ns over the view's fastest arc,
+# 0.338 ns, rounded up (Run 036). The 20 fF also covers the macro's own
+# output wiring, since no read data net of the layout carries 5 fF. The
+# early side keeps 10% below the typical view.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late  -cell_delay 1.10 $sram_cells
+set_timing_derate -late  -cell_delay 12.9 $sram_cells
 
 # ------------------------------------------------------------------------------
 # Sample and coefficient streams (pix_clk)

@@ -24,7 +24,7 @@ SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
-        check-floorplan check-clocks check-memory-gates macro-access
+        check-floorplan check-clocks check-memory-gates check-sram-reads macro-access
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -163,6 +163,28 @@ check-memory-gates: signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).sp
 	@mkdir -p $(FLOW_RESULTS)/reports
 	python3 signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).spice $(SRAM) \
 	    $(SRAM_INPUT_GATE_AREA) $(FLOW_RESULTS)/reports/memory_gates.txt
+
+# Every read arc of the memories as the constraints time it, in both modes
+# and at both grades, against the access measured at ss with 10% added
+# (Run 036) and against 2.2 times the typical view's slowest read arc
+SRAM_READ_ACCESS_NS  = 4.33
+SRAM_TYPICAL_READ_NS = 0.484
+SRAM_READ_PINS       = 256
+SRAM_READ_CASES      = func:12.5 func:11.111 shift:12.5
+
+check-sram-reads: $(FLOW_RESULTS)/7_detail_place.odb constraints/func.sdc constraints/shift.sdc
+	@for case in $(SRAM_READ_CASES); do \
+	    mode=$${case%%:*}; period=$${case##*:}; \
+	    log=$(FLOW_LOGS)/check_sram_reads_$${mode}_$${period}.log; \
+	    CHECK_READS_DB=$(FLOW_RESULTS)/7_detail_place.odb CHECK_READS_SDC=constraints/$$mode.sdc \
+	        PIX_CLK_PERIOD=$$period CHECK_READS_ACCESS_NS=$(SRAM_READ_ACCESS_NS) \
+	        CHECK_READS_TYPICAL_NS=$(SRAM_TYPICAL_READ_NS) CHECK_READS_TYPICAL_TIMES=2.2 \
+	        CHECK_READS_PINS=$(SRAM_READ_PINS) \
+	        $(PNR) $(PNR_FLAGS) signoff/check_sram_reads.tcl > $$log 2>&1; \
+	    status=$$?; grep -h "^sram reads\|^PASS sram\|^FAIL sram" $$log; \
+	    grep -q "^PASS sram reads\|^FAIL sram reads" $$log || { tail -5 $$log; exit 1; }; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Trial route of the memory pins on a placed database
 macro-access: $(FLOW_RESULTS)/7_detail_place.odb

@@ -171,6 +171,7 @@ proc path_facts {group start end} {
     }
 
     # A path that starts or ends at a memory rests on its typical-only view
+    # or on the read access measured without the macro's wiring
     set at_memory [expr {[get_property $start is_memory]
                          || [get_property [get_property $end instance] is_memory]}]
     set basis [expr {$at_memory ? "estimate" : "layout"}]
@@ -295,11 +296,12 @@ if {$check eq "max"} {
     puts $channel "             enable of a memory clock gate"
     puts $channel "from memory  memory read data to its capture flip-flop"
     puts $channel "The memories are the [llength $memories] instances of $sram_master."
-    puts $channel "Memory paths rest on the macro's typical-only view and are estimates. Crossings between"
-    puts $channel "pix_clk and pclk, scan pins and asynchronous pins are left out. Window is the capture edge"
-    puts $channel "less the launch edge. Data runs from the launch clock pin, depth counts the cells between"
-    puts $channel "start and end, setup is the end's setup time, and skew is the capture clock latency less"
-    puts $channel "the launch clock latency with the reconvergence credit added."
+    puts $channel "Memory paths are estimates: the read arcs carry the access measured at ss on the macro's"
+    puts $channel "transistor netlist without its wiring, and the input checks rest on its typical-only view."
+    puts $channel "Crossings between pix_clk and pclk, scan pins and asynchronous pins are left out. Window"
+    puts $channel "is the capture edge less the launch edge. Data runs from the launch clock pin, depth"
+    puts $channel "counts the cells between start and end, setup is the end's setup time, and skew is the"
+    puts $channel "capture clock latency less the launch clock latency with the reconvergence credit added."
     puts $channel "Slack = window + skew - data - setup - uncertainty, in ns."
     puts $channel ""
     puts $channel [format [string map {%7.3f %7s %6.3f %6s %5d %5s} $row_format] \

@@ -118,6 +118,14 @@ patch   = "tests/cases/memory_gate_area_overstated.patch"
 command = "make check-memory-gates"
 says    = "inputs have less gate area than the abstract's"
 
+# The memory's read arcs timed on its typical view alone
+[[fault]]
+name    = "sram_read_typical_derate"
+patch   = "tests/cases/sram_read_typical_derate.patch"
+command = "make -o build/flow/7_detail_place.odb check-sram-reads"
+says    = "FAIL sram reads:"
+needs   = ["build/flow/7_detail_place.odb"]
+
 # A spare group moved into a column gap, out of its keep-out
 [[fault]]
 name    = "spare_group_in_column_gap"
