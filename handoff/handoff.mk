@@ -12,7 +12,7 @@ HANDOFF_PERIOD_80 = 12.5
 HANDOFF_PERIOD_90 = $(GRADE_90_PERIOD)
 # The release that these views belong to, named in the manifest and in the
 # first line of each constraints file
-HANDOFF_RELEASE   = 3.0
+HANDOFF_RELEASE   = 3.1
 
 # The routed database once it exists, else the placed one
 ROUTED_DB          ?= $(FLOW_RESULTS)/final.odb
