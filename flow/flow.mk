@@ -24,7 +24,8 @@ SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
-        check-floorplan check-clocks check-memory-gates check-sram-reads macro-access
+        check-floorplan check-clocks check-memory-gates check-sram-reads macro-access \
+        sram-access sram-extract
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -163,6 +164,19 @@ check-memory-gates: signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).sp
 	@mkdir -p $(FLOW_RESULTS)/reports
 	python3 signoff/check_memory_gates.py $(SRAM_VIEWS)/spice/$(SRAM).spice $(SRAM) \
 	    $(SRAM_INPUT_GATE_AREA) $(FLOW_RESULTS)/reports/memory_gates.txt
+
+# Read access and output hold of the memory, simulated on the kit's
+# transistor netlist at ss and tt with 20 and 5 fF (Run 036). Four decks run
+# side by side for about 50 minutes, so the target stays out of CI.
+SRAM_ACCESS_DIR = build/sram_access
+
+sram-access: signoff/sram_read_access.py
+	python3 signoff/sram_read_access.py --jobs 4 $(SRAM_ACCESS_DIR)
+
+# Capacitance extraction of the memory's layout, for sram-access --netlist
+sram-extract: signoff/sram_extract.tcl
+	magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc \
+	    signoff/sram_extract.tcl $(SRAM_ACCESS_DIR)/extract
 
 # Every read arc of the memories as the constraints time it, in both modes
 # and at both grades, against the access measured at ss with 10% added
