@@ -99,12 +99,16 @@ Section 11.
      - The macro has only a typical view, and its sibling's view at 100 C
        would fail the half-period read by 0.5 ns.
      - serious
-     - Access is budgeted at 2.2 times typical, capture registers have no
-       logic in front and stand beside the data pins, and the SRAM clock
-       advance is capped at 0.5 ns. The figures are estimates.
-     - The placed timing report lists the read paths of the eight read
-       ports (Run 007). The clock script measures the SRAM clock lead at
-       ss and ff in every mode, at most 0.36 ns in Run 018.
+     - The read access is simulated on the kit's transistor netlist of the
+       macro at ss, 1.60 V, 100 C (3.94 ns with 20 fF), and the constraints
+       time every read at 4.33 ns. Capture registers have no logic in front
+       and stand beside the data pins, and the SRAM clock advance is capped
+       at 0.5 ns. The figures are estimates.
+     - ``make check-sram-reads`` holds every read arc in use to 4.33 ns in
+       both modes at both grades, and fails on the typical view's derate
+       (Runs 036, 037). The reads keep +0.331 ns at 90 MHz (Run 037). The
+       clock script measures the SRAM clock lead at ss and ff in every
+       mode, at most 0.36 ns in Run 018.
    * - 8
      - Samples (65535, 65535, 0, 0) give a magnitude of 76,310, which wraps
        in 16 bits to 10,774.

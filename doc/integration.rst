@@ -14,11 +14,12 @@ Section 1. From release 3.0 one layout serves two speed grades of the pixel
 clock, 90 MHz and 80 MHz, each signed off on its own (Specification,
 Section 4.4). The chip picks the grade by the clock it drives and by the
 grade's constraints and Liberty figures; nothing in the block changes.
-Release 3.0 (layout commit ``a137fd5``, RTL of ``911e9d9``) is the current
-release, signed off at both grades (Run 034); release 2.0 is the earlier
-one, and its figures stand below beside those of 3.0 for comparison. Every
-release, with the commit to rebuild it from and its figures, is given in
-Section 9.
+Release 3.1 (layout commit ``11dbb7d``, RTL of ``911e9d9``) is the current
+release, signed off at both grades (Run 037). It is release 3.0 with every
+memory read timed at the access simulated at the slow corner, synthesized
+and laid out again. Where figures of an earlier release stand beside those
+of the current one, they are for comparison. Every release, with the commit
+to rebuild it from and its figures, is given in Section 9.
 
 The main physical figures are given in the following table.
 
@@ -97,6 +98,15 @@ Pin            Use                           ``func``     ``shift``
                the pins
 =============  ============================  ===========  ===========
 
+Every memory read takes the low phase of ``pix_clk``: the macro returns
+the word after the falling edge at its clock pin, and the capture register
+takes it at the next rising edge (Specification, Section 5.5). The low time
+of ``pix_clk`` at the block's pin must therefore be at least 5.23 ns at
+both grades, so the high time may be at most 5.88 ns at 90 MHz (52.9% of
+the period) and 7.27 ns at 80 MHz (58.2%). This is the half period less the
+sign-off's slack of the worst read at ss, 0.331 ns at 90 MHz and 1.026 ns
+at 80 MHz, with the constraints' 0.4 ns of setup uncertainty kept (Run 037).
+
 Each reset is asserted asynchronously and released through two flip-flops
 of its own clock. A reset must be held low for at least 75 ns, and both
 clocks must run during it. Either reset may be applied alone, as the
@@ -110,20 +120,28 @@ of its port (Specification, Section 5.2). The chip sees no new port, pin or
 clock, and ``test_mode`` does not open these gates.
 
 The block's insertion delay, the mean clock arrival at its registers, is
-given in the following table from the release 3.0 sign-off (Runs 032 and
-034), with release 2.0 (Run 030) beside it. It is the same at both grades.
+given in the following table from the release 3.1 sign-off (Run 037), with
+release 3.0 (Run 034) beside it. It is the same at both grades.
 The stripe fabric balances its own clock against these figures, and the port
 budgets of Section 5 count from the same mean arrival. The Liberty views of
 Section 6 carry the latency and the checks at each pin.
 
 ==============  ===============  ===============  ===============  ===============
 Corner          ``pix_clk``, ns  ``pclk``, ns     ``pix_clk``, ns  ``pclk``, ns
-                release 3.0      release 3.0      release 2.0      release 2.0
+                release 3.1      release 3.1      release 3.0      release 3.0
 ==============  ===============  ===============  ===============  ===============
-ss_100C_1v60    3.107            1.759            3.118            1.177
-tt_025C_1v80    1.703            0.981            1.713            0.651
-ff_n40C_1v95    1.120            0.649            1.129            0.436
+ss_100C_1v60    2.826            1.369            3.107            1.759
+tt_025C_1v80    1.550            0.764            1.703            0.981
+ff_n40C_1v95    1.019            0.513            1.120            0.649
 ==============  ===============  ===============  ===============  ===============
+
+In release 3.1 the ``pix_clk`` insertion delay is 0.28 ns shorter at ss
+than in release 3.0 and the ``pclk`` one 0.39 ns shorter, from the new
+placement. The ``pix_clk`` registers at the ports sit within 0.143 ns of
+the mean at ss, the clock slew at every register is at most 108.7 ps at
+tt, the project's clock check gives a spread of the ``pix_clk`` register
+arrivals of 0.244 ns at ss, and the sign-off's ``clock_skew_ns`` reads
+0.285 ns (Run 037).
 
 In release 3.0 the ``pclk`` insertion delay is 0.58 ns longer at ss than in
 release 2.0: the placement of release 3.0 spread the 169 ``pclk`` registers
@@ -200,27 +218,28 @@ edge.
 The supply is 1.80 V nominal (1.60 V at the slow corner, 1.95 V at the fast
 one). The block's power figure has two parts. Liberty gives the power of the
 cells and the macros at the workload's activity, and the specification's
-limits add a fixed 4 mW for each macro (32.0 mW). The power of release 3.0
+limits add a fixed 4 mW for each macro (32.0 mW). The power of release 3.1
 at the typical corner on the sustained workload is given at both grades in
-the following table, from the sign-off of each grade (Runs 032 and 034),
-beside release 2.0 (Run 030, 80 MHz).
+the following table, from the sign-off of each grade (Run 037), beside
+release 3.0 (Run 034).
 
-===============================  ============  ============  ============  ================================
-Part                             2.0, 80 MHz   3.0, 80 MHz   3.0, 90 MHz   Goal of 3.0, 80 / 90 MHz
-===============================  ============  ============  ============  ================================
-SRAM macros, Liberty             6.0 mW        6.0 mW        6.7 mW
-Clock network                    7.3 mW        7.5 mW        8.3 mW        at most 8.0 / 9.0 mW
-Other logic                      12.7 mW       12.8 mW       14.3 mW
-Macro allowance                  32.0 mW       32.0 mW       32.0 mW
-``macro_power_mw``               38.0 mW       38.0 mW       38.7 mW       at most 39.0 / 39.5 mW
-Block, ``power_mw``              58.0 mW       58.2 mW       61.4 mW       at most 60.0 / 64.0 mW
-===============================  ============  ============  ============  ================================
+===============================  ============  ============  ============  ============  ================================
+Part                             3.0, 80 MHz   3.0, 90 MHz   3.1, 80 MHz   3.1, 90 MHz   Goal, 80 / 90 MHz
+===============================  ============  ============  ============  ============  ================================
+SRAM macros, Liberty             6.0 mW        6.7 mW        6.0 mW        6.7 mW
+Clock network                    7.5 mW        8.3 mW        7.2 mW        8.0 mW        at most 8.0 / 9.0 mW
+Other logic                      12.8 mW       14.3 mW       12.7 mW       14.2 mW
+Macro allowance                  32.0 mW       32.0 mW       32.0 mW       32.0 mW
+``macro_power_mw``               38.0 mW       38.7 mW       38.0 mW       38.7 mW       at most 39.0 / 39.5 mW
+Block, ``power_mw``              58.2 mW       61.4 mW       57.8 mW       61.0 mW       at most 60.0 / 64.0 mW
+===============================  ============  ============  ============  ============  ================================
 
-At 80 MHz the Liberty share of release 3.0 is 26.2 mW: 18.5 mW of internal
-power, 7.7 mW of switching power and 0.1 mW of leakage, and its other logic
-is 8.6 mW of flip-flops and 4.2 mW of combinational cells. At 90 MHz it is
-29.4 mW (20.8 internal, 8.6 switching, 0.1 leakage). The block draws
-about 32 mA at 1.80 V at 80 MHz and about 34 mA at 90 MHz. The figures
+At 80 MHz the Liberty share of release 3.1 is 25.8 mW: 18.2 mW of internal
+power, 7.5 mW of switching power and 0.1 mW of leakage, and its other logic
+is 8.6 mW of flip-flops and 4.0 mW of combinational cells. At 90 MHz it is
+29.0 mW (20.4 internal, 8.5 switching, 0.1 leakage). The block draws
+about 32 mA at 1.80 V at 80 MHz and about 34 mA at 90 MHz. Release 2.0
+drew 58.0 mW at 80 MHz (Run 030). The figures
 of earlier releases follow.
 
 ===============================  =============  ==============  ==============================================
@@ -277,14 +296,15 @@ The specification allows a static IR drop of 3% of the supply on each rail,
 at 4 mW for each SRAM. The chip grid's drop up to the met5 straps adds to
 the block's, so the block takes 0.1% of it and leaves 2.9% to the chip grid.
 The block's sign-off holds it to that share. Its own drop, from the met5
-straps to the cells, is 0.012% (0.22 mV) on VGND and 0.013% (0.24 mV) on
-VPWR in the 3.0 layout at 90 MHz, and 0.011% and 0.012% at 80 MHz (Runs 032
-and 034; 0.011% and 0.016% in release 2.0), an estimate on the SRAM view.
+straps to the cells, is 0.011% (0.20 mV) on VGND and 0.019% (0.34 mV) on
+VPWR in the 3.1 layout at 90 MHz, and 0.011% and 0.017% at 80 MHz (Run 037;
+0.012% and 0.013% at 90 MHz in release 3.0, 0.011% and 0.016% in release
+2.0), an estimate on the SRAM view.
 
 At the 90 MHz power, every segment and via of the grid below met5 carries at
 most 62.0% of its average current limit in the technology LEF, with wires
 taken at their layer's minimum width and vias as a single cut (``make
-check-supply-current``, Runs 032 and 034; 59.7% in release 2.0 at 80 MHz,
+check-supply-current``, Runs 032, 034 and 037; 59.7% in release 2.0 at 80 MHz,
 71.4% in release 1.1). The worst is the via4 from a memory's ring stripe to
 its met5 strap, at 1.55 mA against 2.49 mA a cut; the real vias there have
 several cuts. The worst met4 segment carries 0.94 mA, 46% of the limit at
@@ -338,11 +358,12 @@ netlist with its SPEF.
 
 ``make handoff`` writes the views into ``build/handoff/`` and lists each
 file with its source database and checksum in ``MANIFEST.txt``. Views are
-built, never committed. The views of release 3.0 were built by ``make
-signoff`` from a clean clone of commit ``3511a4b``, which holds the layout
-of ``a137fd5`` and the mended testbench (Run 034), and name the release in
-``MANIFEST.txt`` and in the first line of each constraints file; those of
-release 2.0 from commit ``b8f12b8`` (Run 030), those of release 1.1 from
+built, never committed. The views of release 3.1 were built by ``make
+signoff`` from a clean clone of commit ``11dbb7d`` (Run 037), and name the
+release in ``MANIFEST.txt`` and in the first line of each constraints file;
+those of release 3.0 from commit ``3511a4b``, which holds the layout of
+``a137fd5`` and the mended testbench (Run 034), those of release 2.0 from
+commit ``b8f12b8`` (Run 030), those of release 1.1 from
 commit ``18e607a`` (Run 027) and those of release 1.0 from commit
 ``a5e0678`` (Run 018). From release 3.0 the constraints come once for each
 mode and grade. The Liberty views are written at the 90 MHz grade; their
@@ -375,9 +396,11 @@ database. Until that database exists, ``make handoff-views`` writes the
 other views from the placed one, with parasitics estimated from placement
 and ideal clocks, and the manifest says so. Such views are for trials only.
 
-The SRAM macros have a typical view only, which the block's timing uses at
-every corner with a 10% derate, so the Liberty figures of the memory paths
-are estimates.
+The SRAM macros have a typical view only. The block's timing derates their
+read arcs to the access measured on the macro's transistor netlist at ss,
+4.33 ns with its margin, at every corner (Specification, Section 5.5), and
+takes the view's input checks as they are, so the Liberty figures of the
+memory paths are estimates.
 
 The sky130 netlist and the IHP reference are simulated side by side on the
 sustained workload (``make ihp-compare``), and their height streams must be
@@ -402,50 +425,50 @@ is open. A cell is named ``spare_<group>_<name>``, with the names
 ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``dfrtp``, ``diode_a``,
 ``diode_b`` and ``tie``. The groups stand beside the registers that a fix
 would touch (Specification, Section 8.7). Their places in the layout of
-release 3.0 are given in the following table, as the lower left corner of
+release 3.1 are given in the following table, as the lower left corner of
 each group's two rows.
 
 ====================  ==========================================  ========  ========
 Group                 Registers                                   x, um     y, um
 ====================  ==========================================  ========  ========
-``regs_0``            APB registers                               28.1      65.3
-``crossings_0``       crossings                                   389.6     97.9
-``seq_0``             sequencer                                   237.8     117.0
-``seq_1``             sequencer                                   1030.4    54.4
-``lane0_acc_0``       accumulator, lane 0                         926.4     87.0
-``lane0_atan_0``      arctangent, lane 0                          207.5     76.2
-``lane0_atan_1``      arctangent, lane 0                          465.1     57.1
-``lane0_atan_2``      arctangent, lane 0                          754.4     87.0
-``lane0_unwrap_0``    unwrapper, lane 0                           431.9     301.9
-``lane0_unwrap_1``    unwrapper, lane 0                           449.4     508.6
-``lane0_height_0``    phase to height, lane 0                     446.2     916.6
-``lane0_height_1``    phase to height, lane 0                     447.1     1063.5
-``lane0_fusion_0``    fusion and divider, lane 0                  426.0     530.4
-``lane0_fusion_1``    fusion and divider, lane 0                  446.2     731.7
-``lane0_cf_0``        coefficient memory captures, lane 0         417.7     881.3
-``lane0_pm_0``        phase memory captures, lane 0               419.1     383.5
-``lane0_sc_0``        sine and cosine memory captures, lane 0     907.1     386.2
-``lane0_wh_0``        weighted sum memory captures, lane 0        908.5     886.7
-``lane1_acc_0``       accumulator, lane 1                         1062.1    70.7
-``lane1_atan_0``      arctangent, lane 1                          1229.6    81.6
-``lane1_atan_1``      arctangent, lane 1                          1520.8    59.8
-``lane1_atan_2``      arctangent, lane 1                          1753.1    106.1
-``lane1_unwrap_0``    unwrapper, lane 1                           1401.2    293.8
-``lane1_unwrap_1``    unwrapper, lane 1                           1382.8    519.5
-``lane1_height_0``    phase to height, lane 1                     1381.4    1063.5
-``lane1_height_1``    phase to height, lane 1                     1407.6    979.2
-``lane1_fusion_0``    fusion and divider, lane 1                  1399.8    538.6
-``lane1_fusion_1``    fusion and divider, lane 1                  1382.8    758.9
-``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    851.4
-``lane1_pm_0``        phase memory captures, lane 1               1413.6    389.0
-``lane1_sc_0``        sine and cosine memory captures, lane 1     979.3     119.7
-``lane1_wh_0``        weighted sum memory captures, lane 1        919.5     905.8
+``regs_0``            APB registers                               32.7      51.7
+``crossings_0``       crossings                                   87.9      46.2
+``seq_0``             sequencer                                   368.9     103.4
+``seq_1``             sequencer                                   980.3     127.8
+``lane0_acc_0``       accumulator, lane 0                         909.4     312.8
+``lane0_atan_0``      arctangent, lane 0                          183.5     81.6
+``lane0_atan_1``      arctangent, lane 0                          487.6     54.4
+``lane0_atan_2``      arctangent, lane 0                          738.8     92.5
+``lane0_unwrap_0``    unwrapper, lane 0                           447.1     185.0
+``lane0_unwrap_1``    unwrapper, lane 0                           449.4     329.1
+``lane0_height_0``    phase to height, lane 0                     449.4     911.2
+``lane0_height_1``    phase to height, lane 0                     435.6     1074.4
+``lane0_fusion_0``    fusion and divider, lane 0                  421.8     519.5
+``lane0_fusion_1``    fusion and divider, lane 0                  443.0     756.2
+``lane0_cf_0``        coefficient memory captures, lane 0         426.9     889.4
+``lane0_pm_0``        phase memory captures, lane 0               425.5     350.9
+``lane0_sc_0``        sine and cosine memory captures, lane 0     911.3     405.3
+``lane0_wh_0``        weighted sum memory captures, lane 0        908.5     881.3
+``lane1_acc_0``       accumulator, lane 1                         1101.2    84.3
+``lane1_atan_0``      arctangent, lane 1                          1271.4    70.7
+``lane1_atan_1``      arctangent, lane 1                          1539.6    78.9
+``lane1_atan_2``      arctangent, lane 1                          1730.1    84.3
+``lane1_unwrap_0``    unwrapper, lane 1                           1392.4    195.8
+``lane1_unwrap_1``    unwrapper, lane 1                           1388.3    350.9
+``lane1_height_0``    phase to height, lane 1                     1381.8    960.2
+``lane1_height_1``    phase to height, lane 1                     1403.9    1044.5
+``lane1_fusion_0``    fusion and divider, lane 1                  1398.4    557.6
+``lane1_fusion_1``    fusion and divider, lane 1                  1380.9    761.6
+``lane1_cf_0``        coefficient memory captures, lane 1         1413.6    894.9
+``lane1_pm_0``        phase memory captures, lane 1               1412.2    331.8
+``lane1_sc_0``        sine and cosine memory captures, lane 1     922.8     386.2
+``lane1_wh_0``        weighted sum memory captures, lane 1        924.6     903.0
 ====================  ==========================================  ========  ========
 
-Release 2.0 and the 3.0 candidate placed the groups again by the same query
-on their own placements, so these places differ from those of earlier
-releases. Every group stands within 27.2 um of its target in the 3.0 layout
-(28.9 um in release 2.0; Runs 028 and 032).
+Each release from 2.0 on places the groups again by the same query on its
+own placement, so these places differ from those of earlier releases. Every
+group stands within 31.8 um of its target in the 3.1 layout (27.2 um in
+release 3.0 and 28.9 um in release 2.0; Runs 028, 032 and 037).
 
 7.2 Metal-only change
 ---------------------
@@ -480,17 +503,18 @@ layer below it, met5, the pins and the outline stay as they are.
 
 The stage was tried on a change of the ID register's revision field, which
 was signed off as a variant and not released (Run 026 on release 1.1, Run
-029 on release 2.0, Runs 032 and 034 on release 3.0).
+029 on release 2.0, Runs 032 and 034 on release 3.0, Run 037 on release
+3.1).
 
 A change file names cells and nets of one synthesized netlist and of the
 routed database's buffering, and synthesis renames them from one release to
 the next. The metal-only path of release 1.1, with the change file of its
 commit, therefore serves the masks of release 1.1 only, that of release
-2.0 the masks of release 2.0 only, and that of release 3.0 the masks of
-release 3.0 only. The trial change file was written again for the routed
-database of release 2.0 (Run 029) and of release 3.0 (Run 031), and the
-release 3.0 variant is signed off at 90 MHz, the layout's own grade
-(Run 034). Section 9 names the commit that holds each release's change
+2.0 the masks of release 2.0 only, and so on for releases 3.0 and 3.1.
+The trial change file was written again for the routed database of release
+2.0 (Run 029), of release 3.0 (Run 031) and of release 3.1 (Run 037), and
+the release 3.1 variant is signed off at 90 MHz, the layout's own grade
+(Run 037). Section 9 names the commit that holds each release's change
 file.
 
 8. Not checked by the block's sign-off
@@ -510,10 +534,13 @@ must cover them.
 * The inside of the SRAM macros, which DRC and LVS take as the kit's black
   boxes.
 * SRAM timing, power and IR drop beyond the typical view. The macros have
-  only a typical Liberty view, used at every corner with a 10% derate, so
-  every memory path, the block's power and its IR drop are estimates. The
-  view charges the same clock energy on an edge without an access, so the
-  saving of the memory clock gates rests on it too.
+  only a typical Liberty view. Their read access was simulated on the kit's
+  transistor netlist, without the macro's wiring, at ss and tt, and the
+  constraints time every read with it (Specification, Section 5.5). The
+  input checks, the power and the IR drop of the macros rest on the typical
+  view, so every memory path, the block's power and its IR drop are
+  estimates. The view charges the same clock energy on an edge without an
+  access, so the saving of the memory clock gates rests on it too.
 * The macro's own wiring in the antenna ratios at the memory inputs. The
   kit's abstract gives the inputs no gate area, so the layout's copy of it
   gives each 0.06 um2, and the antenna check holds the block's wires to
@@ -555,12 +582,53 @@ Release  Layout        Rebuilt      Runs                  Content
                                                           arithmetic, no clock trim, the same RTL,
                                                           the mended ``register_events`` run;
                                                           signed off at both grades
+3.1      ``11dbb7d``   ``11dbb7d``  036, 037              3.0 with every SRAM read timed at the
+                                                          access simulated at ss, synthesized and
+                                                          laid out again; signed off at both
+                                                          grades
 =======  ============  ===========  ====================  ==========================================
 
-9.2 Release 3.0
+9.2 Release 3.1
 ---------------
 
-Release 3.0 is the current release: a 90 MHz speed grade of the block,
+Release 3.1 is the current release. It is release 3.0 with every SRAM read
+timed at the access that the kit's transistor netlist of the macro gives at
+ss, 1.60 V, 100 C, 3.94 ns from the falling clock edge with 20 fF, against
+0.34 to 0.48 ns on the macro's typical view (Specification, Section 5.5;
+Run 036). The constraints of both modes time every read arc at that figure
+plus 10%, 4.33 ns, at every corner, and ``make check-sram-reads`` holds
+each read data pin in use to it at both grades. The reads still fit the
+low phase of ``pix_clk`` at both grades, with 0.331 ns to spare at 90 MHz
+and 1.026 ns at 80 MHz, so the capture is not retimed and the RTL, the
+latency of 44 cycles and the line of 8,192 cycles are unchanged. The chip
+must give ``pix_clk`` a low time of at least 5.23 ns (Section 3).
+
+The constraints changed, so the block was synthesized and laid out again
+from the same RTL and scripts. Synthesis builds the same 4,940 flip-flops
+with 309 fewer cells, and the layout has 28,034 placed cells and 299,318
+um2 of cells against 28,217 and 309,093 um2 in release 3.0. The trial ECO's
+change file names the cells and nets of the new layout. From a clean clone
+of ``11dbb7d`` with an empty ``build/``, beside the locked limits, ``make
+signoff`` gave SIGNOFF PASS at 80 MHz, at 90 MHz and for the trial ECO
+variant, and ``make release`` passed the release bars at both grades (Run
+037). The figures of release 3.1 are those of the README.
+
+On the flow's own draw the channel mouths read 58.7, 58.9 and 53.5% at the
+first global route, the tightest area 119% and 3.9% of the die over 100%
+(release 3.0: 52.4, 58.7 and 46.7%, 129% and 2.6%). No other placement
+draws of release 3.1 were taken, so the observation of release 3.0 below
+stands for it too.
+
+Release 3.1 is rebuilt with ``git checkout 11dbb7d`` (or the latest commit,
+since later commits change only records, documents and the memory
+simulation scripts) and ``make signoff``, then ``make release`` for the
+bars. Its metal-only ECO path, with the change file of that commit, serves
+the masks of release 3.1 only.
+
+9.3 Release 3.0
+---------------
+
+Release 3.0 is a 90 MHz speed grade of the block,
 signed off as one layout at two grades of the pixel clock, 90 MHz
 (11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns). Its
 layout is that of commit ``a137fd5``, its RTL that of commit ``911e9d9``
@@ -622,14 +690,18 @@ are therefore not shown to be no worse than release 2.0's. The cause is the
 2% more cell area of the faster arithmetic in the same outline; one other
 synthesis tried was not better. Detailed routing ends clean.
 
-Release 3.0 is rebuilt with ``git checkout 3511a4b`` (or the latest
-commit, since later commits change only records and documents) and ``make
+Release 3.0 is rebuilt with ``git checkout 3511a4b`` and ``make
 signoff``, then ``make release`` for the bars. Commit ``3511a4b`` holds the
 layout scripts, constraints and RTL of ``a137fd5`` and builds the same
-layout. Its metal-only ECO path, with the change file of that commit,
-serves the masks of release 3.0 only.
+layout. Its figures were setup +1.031 ns at 90 MHz and +2.420 ns at 80 MHz
+at ss, hold +0.102 ns at ff, 28,217 placed cells and 480 spares, 309,093
+um2 of cells, 61.4 mW at 90 MHz and 58.2 mW at 80 MHz, and an IR drop of
+0.013% at 90 MHz (Run 034). Its memory reads were timed on the typical view
+of the macro with 10%, which Run 036 showed to understate the access at ss
+about 10 times. Its metal-only ECO path, with the change file of that
+commit, serves the masks of release 3.0 only.
 
-9.3 Earlier releases
+9.4 Earlier releases
 --------------------
 
 Each metal-only ECO path serves only the masks of its own release, since a
@@ -663,8 +735,8 @@ runs the lock, design, bench and mutant checks of the sign-off command,
 every bench run in the four-state simulator, the ``register_events`` run at
 one ``pclk`` phase at each of 11.111, 12.5 and 11.765 ns and on its two
 planted faults at 11.111 and 12.5 ns, synthesis, the layout through
-detailed placement, the floorplan check, the memory gate check, the supply
-current check on its failing case, the equivalence proof of the placed
+detailed placement, the floorplan check, the memory read check, the memory
+gate check, the supply current check on its failing case, the equivalence proof of the placed
 netlist, the early sign-off of the constraints and the scan-port proof of
 the placed netlist.
 
@@ -701,6 +773,14 @@ Target                    Result
                           each SRAM clock pin
 ``check-memory-gates``    gate area behind each SRAM input, from the kit's
                           transistor netlist, against the abstract's
+``check-sram-reads``      every SRAM read arc in use, as each mode's constraints
+                          time it at both grades, against the access measured
+                          at ss
+``sram-access``           SRAM read access and output hold from the kit's
+                          transistor netlist at ss and tt, ``build/sram_access``
+                          (about 50 minutes, not in ``make test``)
+``sram-extract``          capacitance extraction of the SRAM's layout for
+                          ``sram-access``
 ``check-supply-current``  current of each supply segment and via against the
                           LEF's limits, after the sign-off run
 ``handoff``               GDS, LEF, Liberty and SPEF by corner, netlist, SDC by

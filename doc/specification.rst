@@ -571,6 +571,44 @@ derivation at both grades, although its tree has 674 buffers against 708 in
 release 2.0; the cause was not traced. These figures rest on the typical-only view of
 the macro and are estimates.
 
+5.5 Read access
+---------------
+
+The macro returns a read word after the falling edge of its clock pin, and
+its capture register takes it at the next rising edge, so each read has the
+low phase of ``pix_clk``. The kit's only view of the macro is typical, and
+its read arcs (0.339 to 0.484 ns) come from no simulation of the macro.
+The read access was therefore simulated on the kit's transistor netlist of
+the macro at ss, 1.60 V, 100 C and at tt, 1.80 V, 25 C (``make sram-access``,
+Run 036). Words that toggle every data bit were written through port 0 and
+read on both ports at the two ends of the address range, and every read
+returned its word at the next rising edge. The worst access, from the
+falling clock edge to a read data pin, is given in the following table.
+
+==================  ==========  ==========  =============================
+Corner              20 fF load  5 fF load   slowest pin
+==================  ==========  ==========  =============================
+ss, 1.60 V, 100 C   3.94 ns     3.27 ns     ``dout1``, rising
+tt, 1.80 V, 25 C    2.71 ns     2.19 ns     ``dout1``, rising
+==================  ==========  ==========  =============================
+
+The read data pins return to zero in the high phase of the clock, while the
+macro precharges, so a word that ends in 0 is on the pin before the falling
+edge, and the access is set by the bits that rise. A word stays on the pins
+for at least 3.36 ns (ss) and 1.85 ns (tt) after the next rising edge that
+carries an access, with 5 fF on each pin, and it stays while the clock is
+held low. At tt the access is 5.6 times the typical view's slowest arc, so
+the view cannot time the reads.
+
+The netlist has no wiring. No read data net of the layout carries more than
+5 fF, so the 20 fF load also stands for the macro's own wiring from its
+output stage to the pin. The wiring of the bit lines and word lines is not
+in the figure. The constraints time every read arc at the ss figure at
+20 fF plus 10%, 4.33 ns, at every corner (Section 9), and
+``make check-sram-reads`` holds each of the 256 read data pins in use to
+that figure in both modes at both grades. The memory's input checks and
+power still rest on the typical view.
+
 6. Sequencer and framing
 ========================
 
@@ -789,7 +827,10 @@ cells and 480 spare cells (Run 032), 7% over the 26,400 above. The reason is
 faster arithmetic, which synthesis gives the arctangent, height, unwrapper,
 fusion, divider and accumulator units at the 90 MHz grade's period of
 11.111 ns (Section 4.4), with no rank moved and the RTL unchanged. The
-cells' area grows by 5,703 um2 at placement (Section 8.2).
+cells' area grows by 5,703 um2 at placement (Section 8.2). Release 3.1,
+synthesized again under the constraints that time the memory reads at their
+measured access (Section 5.5), places 28,034 cells and the same 480 spares
+(Run 037).
 
 8.2 Outline
 -----------
@@ -822,7 +863,9 @@ about 7,000 um2 comes from the sizing of the repair at global route, which
 sizes all cells together when an end lies within its margin. The budget's
 bound of about 291,400 um2 is held as a difference from release 2.0:
 read as an absolute bound on the final layout, release 2.0 itself
-(296,090 um2) would be over it.
+(296,090 um2) would be over it. Release 3.1 has 281,384 um2 (45.9%) at
+placement and 299,318 um2 (48.8%) on the final layout, 5,431 and 3,228 um2
+over release 2.0 (Run 037).
 
 8.3 Macros
 ----------
@@ -979,7 +1022,11 @@ insertion delay at ss is 3.1 ns, as in release 2.0. The sign-off's
 ``clock_skew_ns`` and the project's clock check measure skew differently:
 the sign-off's figure reads 0.394 ns for release 3.0 (0.303 ns in release
 2.0), and the project's check, the spread of the register arrivals, gives
-0.267 ns at ss (0.227 ns in release 2.0 with its trim, Run 032).
+0.267 ns at ss (0.227 ns in release 2.0 with its trim, Run 032). The tree
+of release 3.1, built by the same script on its own placement, has an
+insertion delay of 2.8 ns at ss, 0.285 ns by the sign-off's figure and
+0.244 ns by the project's check, and memory clock leads of 0.176 to
+0.291 ns at ss (Run 037).
 
 8.7 Spare cells
 ---------------
@@ -1054,19 +1101,19 @@ replace.
 9. Budgets
 ==========
 
-The timing budgets at ss, 1.60 V, 100 C with 5% OCV, 10% on the SRAM views
-and scan flip-flops in place are given in the following table, at both
-speed grades. The external delays are the same in nanoseconds at both.
+The timing budgets at ss, 1.60 V, 100 C with 5% OCV, the SRAM's read
+access measured at ss (Section 5.5) and scan flip-flops in place are given
+in the following table, at both speed grades. The external delays are the
+same in nanoseconds at both.
 
 =================================  =========================  =========================
 Path                               80 MHz                     90 MHz
 =================================  =========================  =========================
 register to register, ``pix_clk``  12.5 ns less 0.4 ns        11.111 ns less 0.4 ns
                                    uncertainty and derates    uncertainty and derates
-SRAM read to capture register      6.25 ns half period        5.556 ns half period
-                                   (access about 2.2 times    (the same access, about
-                                   the typical 1.1 ns: about  3.4 ns left)
-                                   4.1 ns left)
+SRAM read to capture register      6.25 ns, the low phase,    5.556 ns, the low phase,
+                                   less an access of 4.33 ns  less the same access
+                                   (Section 5.5)
 sample and coefficient inputs      5.0 ns outside, a buffer   the same; 5.7 ns inside
                                    and the slice register
                                    inside
@@ -1094,10 +1141,13 @@ memory clock gate enable           12.5 ns from the issue     11.111 ns, the sam
                                    No timing exception.
 =================================  =========================  =========================
 
-The memory figures rest on the typical-only view of the macro and are
-estimates. At 90 MHz the memory reads keep about 4.6 ns of slack at ss in
-the sign-off's timing and the memory clock gate enables 3.9 ns, against
-5.3 and 5.3 ns at 80 MHz (Run 031).
+The memory reads are timed with the access measured at ss (Section 5.5).
+The other memory figures rest on the typical-only view of the macro, and all
+are estimates. At 90 MHz the memory reads keep 0.331 ns of slack at ss in
+the sign-off's timing and the memory clock gate enables 3.643 ns, against
+1.026 and 5.032 ns at 80 MHz (Run 037). The reads need a low phase of
+``pix_clk`` of at least 5.23 ns at both grades (Integration Notes,
+Section 3).
 
 Power is planned at 32 mW for the SRAMs (4 mW each) and about 30 mW of logic
 at the typical corner. Static IR drop must stay within 3% on each rail. The

@@ -48,3 +48,5 @@ are given in the following table, one row a run, in order.
    "033", "register_events predicts each line's event edge from its end time: 14 of 14 period and phase pairs pass, 2 planted event faults fail at both grades; bench, netlists, coverage and mutants pass at both grades on a137fd5", "not run (layout of 032)", "not run", "not run", "not run", "not run", "1,834,793"
    "034", "release 3.0 from a clean clone of 3511a4b (layout of a137fd5, mended bench): SIGNOFF PASS at 80 and 90 MHz and for the ECO variant, release bars pass at both grades", "+1.031 (90 MHz), +2.420 (80 MHz)", "0", "+0.102", "0", "0", "1,834,793"
    "035", "README in short form, release history and make targets moved to the integration notes; citations resolved; no layout run", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "036", "SRAM read access on the kit's transistor netlist: 3.94 ns at ss 1.60 V 100 C and 2.71 ns at tt with 20 fF, against 0.48 ns on the typical view; reads timed at 4.33 ns; extracted layout not simulated to the end", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "037", "release 3.1 from a clean clone of 11dbb7d (reads timed at the ss access, synthesized and laid out again): SIGNOFF PASS at 80 and 90 MHz and for the ECO variant, release bars pass at both grades", "+0.331 (90 MHz), +1.026 (80 MHz)", "0", "+0.085", "0", "0", "1,825,019"
