@@ -59,14 +59,18 @@ A line is 32 passes of 256 sample beats, in pass order, starting with the
 beat that has ``s_sample_tuser`` high. The pass index p splits as view
 v = p[4:3], fringe period f = p[2] and phase step k = p[1:0], and beat b
 carries pixels 2b (lane 0) and 2b+1 (lane 1). A coefficient block of 256
-beats belongs to each view and is taken with the sample beats of pass 8v+1,
-one coefficient beat with each sample beat. Each pixel's coefficient word is
-{c2[31:24], c1[23:12], c0[11:0]}.
+beats belongs to each view and is paired with the sample beats of pass
+8v+1, one coefficient beat with each sample beat. Each pixel's coefficient
+word is {c2[31:24], c1[23:12], c0[11:0]}.
 
 The frame store must offer a line's coefficient blocks only from that line's
-pass 1. The engine may hold ``s_sample_tready`` low while it waits for a
-coefficient beat, and ``s_coef_tready`` low while it waits for a sample beat
-or outside the coefficient passes.
+pass 1. Each stream enters through a two-entry input slice of its own, and
+the sequencer pairs the beats at the slices' outputs. The coefficient slice
+may therefore take up to two beats before their pass, also in the passes
+between coefficient passes, and at the ports either stream may run up to
+two beats ahead of the other. The engine holds a stream's ``tready`` low
+while its slice is full, as when the sequencer waits for a beat of the
+other stream, and holds both low after a pixel reset (Section 5).
 
 Framing faults, abandoned lines and realignment behave as given in the
 Specification, Section 6. Their effect at the ports is given in the
@@ -96,7 +100,8 @@ coefficient alignment lost                     coefficient beats without ``tuser
 Each line leaves as 256 beats, with ``m_height_tuser`` on beat 0 and
 ``m_height_tlast`` on beat 255. The output never drops a beat, and the
 classifier may hold ``m_height_tready`` low at any time. While the output
-slice is full, the whole pipeline and both inputs stop.
+slice is full, the whole pipeline and both inputs stop, and a beat held in an
+input slice is checked for framing only when the stall ends.
 
 The latency from the edge at which the last sample beat of a pixel pair is
 transferred (pass 31) to the edge at which its height beat is first offered
@@ -155,14 +160,16 @@ the framing faults of Section 2.1, and stay set until they are cleared.
 
 CTRL, RATIO and WEIGHT are sent to the pixel domain together after every
 write to any of them, after an APB reset and after a pixel reset. A line
-uses the copy received before its first sample beat is taken. A copy reaches
-the pixel domain at most 250 ns after the transfer that wrote it, and always
-whole, so a line never mixes old and new fields. A write during a line takes
-effect at the next line that starts after it has been received.
+uses the copy received before it starts, when the sequencer takes its
+``tuser`` beat from the input slice. A copy reaches the pixel domain at most
+250 ns after the transfer that wrote it, and always whole, so a line never
+mixes old and new fields. A write during a line takes effect at the next
+line that starts after it has been received.
 
 With CTRL.ENABLE at 0 the engine starts no line. A beat with
-``s_sample_tuser`` then waits in the input slice, and the sample stream
-stops. The line that is running when ENABLE is cleared is completed.
+``s_sample_tuser`` then waits in the input slice, which takes one more beat,
+and then the sample stream stops. The line that is running when ENABLE is
+cleared is completed.
 
 4. Requests that meet
 =====================
@@ -184,8 +191,9 @@ pass 0 of a line                                uses the new value if it was rec
                                                 line started
 write to CTRL, RATIO or WEIGHT while an         the newest values are sent once the transfer in
 earlier transfer is in flight                   flight is acknowledged
-coefficient and sample beats in pass 8v+1       taken together, in one cycle; either waits for the
-                                                other
+coefficient and sample beats in pass 8v+1       paired in order by the sequencer; at the ports
+                                                either stream may run up to two beats ahead of
+                                                the other
 sample error and coefficient error on one beat  both bits set, the line abandoned once
 an event while its previous event is not yet    it is sent once the previous one is
 acknowledged                                    acknowledged, and later events before then
@@ -204,11 +212,14 @@ cycle after it, is given in the following table.
 Case                                            Outcome
 ==============================================  ===================================================
 pixel reset alone                               both ``tready`` low, the running line gives no
-                                                output, the APB registers are kept, STATUS
-                                                shows PIXEL_RESET
+                                                output, an output line that is leaving stops
+                                                without its remaining beats and its tlast, the
+                                                APB registers are kept, STATUS shows
+                                                PIXEL_RESET
 stream beat offered in the first cycle after    not taken: both ``tready`` stay low until the
 ``pix_rst_n`` rises                             synchronizer releases and the configuration has
-                                                been received again
+                                                been received again, at most 400 ns after the
+                                                later of the two resets ends
 APB reset alone                                 the registers return to their reset values, the
                                                 pixel domain finishes its line on its copies and
                                                 uses the reset values from the next line
@@ -217,8 +228,11 @@ APB transfer in the first cycle after           ``pready`` stays low until the s
 APB transfer during or just after a pixel       completes normally
 reset
 an event in the pixel domain just before or     counted once, or not at all if ``presetn`` is low
-during a reset                                  when it occurs
+during a reset                                  when it occurs or rose less than three
+                                                ``pix_clk`` cycles before
 ==============================================  ===================================================
 
-No reset alone creates an interrupt or a line count, and a pixel reset loses
-none.
+No reset alone creates an interrupt or a line count. A pixel reset creates
+no event and loses none that the sequencer has raised. It drops the beats in
+the input slices unchecked, so a framing fault of a beat still there is not
+flagged.

@@ -617,18 +617,24 @@ power still rest on the typical view.
 
 A line starts with the sample beat that has ``s_sample_tuser`` high, which
 is beat 0 of pass 0. The sequencer then takes 8,192 sample beats in order. In
-pass 8v+1 it takes a coefficient beat together with each sample beat, so
-either stream may wait for the other. Beat 255 of every pass has
-``s_sample_tlast`` high, and beat 255 of every coefficient block has
-``s_coef_tlast`` high. Beat 0 of the view-0 block has ``s_coef_tuser`` high.
+pass 8v+1 it pairs a coefficient beat with each sample beat, in order, at
+the outputs of the two input slices. Each slice holds two beats and is ready
+whenever it has room, so at the ports either stream may run up to two beats
+ahead of the other, and the coefficient slice may take up to two beats
+before their pass. Beat 255 of every pass has ``s_sample_tlast`` high, and
+beat 255 of every coefficient block has ``s_coef_tlast`` high. Beat 0 of the
+view-0 block has ``s_coef_tuser`` high.
 
-A line starts only when the received copy of CTRL.ENABLE is 1. Otherwise the
-beat with ``tuser`` waits in the input slice. The copy of CTRL, and a holding
-copy of RATIO and WEIGHT, are taken when the line starts. The working copies
-of RATIO and WEIGHT are loaded from the holding copy at beat 0 of pass 1. By
-then the previous line has left the unwrapper, and pass 7 is the first to use
-them, so a configuration that has reached the pixel domain before a line
-starts is used for exactly that line and the lines after it.
+A line starts when the sequencer takes the beat with ``tuser`` from the input
+slice, and only when the received copy of CTRL.ENABLE is 1. Otherwise that
+beat waits in the input slice, which takes one more beat, and then the sample
+stream stops. The copy of CTRL, and a holding copy of RATIO and WEIGHT, are
+taken when the line starts, so a copy received while the beat waits is used.
+The working copies of RATIO and WEIGHT are loaded from the holding copy at
+beat 0 of pass 1. By then the previous line has left the unwrapper, and pass
+7 is the first to use them, so a configuration that has reached the pixel
+domain before a line starts is used for exactly that line and the lines
+after it.
 
 6.2 Framing faults
 ------------------
@@ -668,12 +674,14 @@ the sample beats of their pass, so a line always takes its own coefficients.
 6.4 Abandoned lines
 -------------------
 
-The output carries whole lines only. A line abandoned before pass 31 gives no
-output. A line abandoned in pass 31 is completed by the sequencer with filler
-pixels for the beats that remain, one beat a cycle, and each filler leaves
-with height 0 and confidence 0. Fillers issue no memory access. A beat with
-``tuser`` that abandoned the line waits until the last filler has been
-issued, and then starts the new line.
+The output carries whole lines only, unless a pixel reset cuts a line that
+is leaving (Section 7.2). A line abandoned before pass 31 gives no output. A
+line abandoned in pass 31 is completed by the sequencer with filler pixels
+for the beats that remain, one beat a cycle, and each filler leaves with
+height 0 and confidence 0. Fillers issue no memory access. A beat with
+``tuser`` that abandoned the line waits in the input slice, which takes one
+more beat, until the last filler has been issued, and then starts the new
+line.
 
 Pixels of an abandoned line that are already in the pipeline complete their
 memory writes and give no output, unless they belong to pass 31.
@@ -711,8 +719,11 @@ A pixel reset alone clears the sequencer, the pipeline's valid and tag
 registers, the three slices, the pixel copies of the configuration and the
 pixel side of the configuration crossing. It holds both ``tready`` outputs
 low and keeps the APB registers. After it, both ``tready`` outputs stay low
-until the configuration has been received again. The line that was running
-gives no output.
+until the configuration has been received again, at most 400 ns after the
+later of the two resets ends. The line that was running gives no output, and
+an output line that is leaving stops without its remaining beats and its
+``m_height_tlast``. The beats in the input slices are dropped unchecked, so a
+framing fault of a beat still there is not flagged.
 
 An APB reset alone returns the registers to their reset values and clears
 both ends of the event crossings. The pixel domain finishes its line on the
@@ -763,8 +774,10 @@ flag is pending and the previous toggle has been acknowledged, so events
 that come closer together than the handshake merge into one. Lines end at
 least 256 cycles apart, so no line-done event is merged. Both ends of each
 event crossing are reset by ``presetn`` only, the pixel side through the
-``pix_clk`` copy of that reset. A pixel reset therefore neither creates nor
-loses an event.
+``pix_clk`` copy of that reset, two ``pix_clk`` edges (three with a late
+resolution) after ``presetn`` rises, so an event raised before then is not
+counted. A pixel reset therefore creates no event and loses none that the
+sequencer has raised.
 
 7.4 Modes
 ---------
@@ -1222,15 +1235,18 @@ differ from the model, because every line carries new random data.
 Every APB read is compared with the register model of the testbench.
 IRQ_STATUS, STATUS and LINE_COUNT follow the pixel domain through the
 crossings, so each change has a window in which either value is accepted.
-An event is timed at the port beat that causes it, and a line runs from its
-first beat to its last beat, or to the beat that abandons it. The windows
-are given in the following table.
+A line-done event is timed at the transfer of its ``m_height_tlast`` beat. A
+framing event is timed at the edge at which the sequencer takes its beat
+from the input slice, one cycle after its transfer, or after the output
+stall that holds it there. A line runs from its first beat to its last beat,
+or to the beat that abandons it. The windows are given in the following
+table.
 
 ==========================  ===============  ==================================================
 Change                      Window           Reason
 ==========================  ===============  ==================================================
 event in IRQ_STATUS,        25 to 300 ns     at least the second synchronizer stage, at most
-STATUS and LINE_COUNT       after the beat   its own crossing and one wait for the acknowledge
+STATUS and LINE_COUNT       after its edge   its own crossing and one wait for the acknowledge
                                              of the toggle in flight
 STATUS.RUNNING              150 ns after     four ``pix_clk`` cycles to the sequencer, four
                             each edge        ``pclk`` cycles of synchronizer and sampling
