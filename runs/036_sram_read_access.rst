@@ -89,8 +89,12 @@ The wiring of the bit lines and word lines is not in the figure.
 
 The macro's layout was also extracted with capacitance by Magic, flattened
 (``signoff/sram_extract.tcl``, 372,916 capacitors), and the ss reads were
-started on that netlist. After 50 minutes they had simulated 2.1 ns of the
-76 ns run, so they could not finish, and no extracted figure was taken.
+started on that netlist with 20 and 5 fF, two decks side by side beside
+the layout runs of Run 037. Their simulated time rose slowly at first and
+then faster: they reached 78 ns of the 95 ns run after 2 hours 5 minutes,
+when they were stopped to end the session's runs, so they wrote no
+measurement and no extracted figure was taken. A whole run takes about
+2.5 hours with two decks side by side.
 
 5. Decision
 ===========
