@@ -113,6 +113,17 @@ at 2.2 times the view's slowest arc. It passes in ``func`` at 12.5 and
 old derate of 1.10 (``tests/cases/sram_read_typical_derate.patch``; 512
 arcs below 4.33 ns), which the sign-off now runs as a planted fault.
 
+The read data pins rise slowly: at ss with 20 fF a rising bit takes about
+2 ns from 10 to 90% and reaches 90% of the rail 4.41 ns (port 0) and
+4.86 ns (port 1) after the falling edge, while the sense amplifiers are
+enabled only 4.55 and 4.80 ns after it. The view gives those pins a
+0.016 ns transition, so the capture registers' setup is timed for a fast
+edge. On the routed layout of release 3.1, with the constraints of
+``7aa4900``, a transition of 1.0, 1.5 and 2.0 ns assigned at every read data
+pin gives a worst read of -0.071, -0.264 and -0.457 ns at 90 MHz and
++0.624, +0.431 and +0.238 ns at 80 MHz. The reads are therefore not shown
+to meet ss at 90 MHz, and ``signoff/pending`` lists them.
+
 Not done: no extracted figure (above), no corner but ss and tt, no address
 but the two ends, no simulation of the input checks of the macro, which
 stay on the typical view. The ff corner's output hold, which bounds the
