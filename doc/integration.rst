@@ -105,7 +105,11 @@ of ``pix_clk`` at the block's pin must therefore be at least 5.23 ns at
 both grades, so the high time may be at most 5.88 ns at 90 MHz (52.9% of
 the period) and 7.27 ns at 80 MHz (58.2%). This is the half period less the
 sign-off's slack of the worst read at ss, 0.331 ns at 90 MHz and 1.026 ns
-at 80 MHz, with the constraints' 0.4 ns of setup uncertainty kept (Run 037).
+at 80 MHz, with the constraints' 0.4 ns of setup uncertainty kept (Run 037). The
+macro's read data rise over about 2 ns at ss, which its view does not show
+(Run 036). With that transition at the read data pins the reads need up to
+6.02 ns of low time at 80 MHz, and at 90 MHz they are not shown to fit the
+low phase at all (``signoff/pending``).
 
 Each reset is asserted asynchronously and released through two flip-flops
 of its own clock. A reset must be held low for at least 75 ns, and both
@@ -597,9 +601,13 @@ ss, 1.60 V, 100 C, 3.94 ns from the falling clock edge with 20 fF, against
 0.34 to 0.48 ns on the macro's typical view (Specification, Section 5.5;
 Run 036). The constraints of both modes time every read arc at that figure
 plus 10%, 4.33 ns, at every corner, and ``make check-sram-reads`` holds
-each read data pin in use to it at both grades. The reads still fit the
+each read data pin in use to it at both grades. The reads fit the
 low phase of ``pix_clk`` at both grades, with 0.331 ns to spare at 90 MHz
-and 1.026 ns at 80 MHz, so the capture is not retimed and the RTL, the
+and 1.026 ns at 80 MHz in the sign-off, which takes the view's fast
+transition at the read data pins. With the macro's own transition of 1 to
+2 ns the worst read reads -0.07 to -0.46 ns at 90 MHz and +0.62 to +0.24 ns
+at 80 MHz, so the reads are not shown to meet ss at 90 MHz, and
+``signoff/pending`` lists them. The capture is not retimed, and the RTL, the
 latency of 44 cycles and the line of 8,192 cycles are unchanged. The chip
 must give ``pix_clk`` a low time of at least 5.23 ns (Section 3).
 
