@@ -25,7 +25,7 @@ SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
         check-floorplan check-clocks check-memory-gates check-sram-reads macro-access \
-        sram-access sram-extract
+        sram-access sram-extract sram-wiring sram-access-layout
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -174,9 +174,24 @@ sram-access: signoff/sram_read_access.py
 	python3 signoff/sram_read_access.py --jobs 4 $(SRAM_ACCESS_DIR)
 
 # Capacitance extraction of the memory's layout, for sram-access --netlist
-sram-extract: signoff/sram_extract.tcl
+SRAM_EXTRACTED = $(SRAM_ACCESS_DIR)/extract/$(SRAM).spice
+
+sram-extract: $(SRAM_EXTRACTED)
+
+$(SRAM_EXTRACTED): signoff/sram_extract.tcl
 	magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc \
 	    signoff/sram_extract.tcl $(SRAM_ACCESS_DIR)/extract
+
+# The extracted wiring behind each read data pin, and the read access of the
+# extracted layout at ss with 5 fF on each pin, which the layout's read data
+# nets do not exceed (Run 038). The short sequence raises every data bit on
+# both ports; the one deck runs for about 1.5 hours, out of CI.
+sram-wiring: signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
+	python3 signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
+
+sram-access-layout: signoff/sram_read_access.py $(SRAM_EXTRACTED)
+	python3 signoff/sram_read_access.py --corner ss --load 5 --sequence short --jobs 1 \
+	    --netlist $(SRAM_EXTRACTED) $(SRAM_ACCESS_DIR)/layout
 
 # Every read arc of the memories as the constraints time it, in both modes
 # and at both grades, against the access measured at ss with 10% added

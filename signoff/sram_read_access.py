@@ -20,6 +20,7 @@ KIT_MODELS = "sky130A/libs.tech/combined/sky130.lib.spice"
 CORNERS = {
     "ss": (1.60, 100.0),
     "tt": (1.80, 25.0),
+    "ff": (1.95, -40.0),
 }
 LOADS_FF = (20.0, 5.0)
 
@@ -35,14 +36,29 @@ MAX_STEP = 0.2
 # Address 0x00 is row 0 and column 0, address 0xFF is row 127 and column 1:
 # the two ends of the word lines' decoder and of both bit line directions.
 WORDS = {0x00: 0x55555555, 0xFF: 0xAAAAAAAA}
-SEQUENCE = [
-    (("write", 0x00), None),
-    (("write", 0xFF), 0x00),
-    (("read", 0x00), 0xFF),
-    (("read", 0xFF), 0x00),
-    (("read", 0x00), 0xFF),
-    (("read", 0xFF), 0x00),
-]
+# Each edge gives port 0's operation and port 1's read address. The short
+# sequence still raises every data bit on both ports after a read of the
+# other word, but stops at the sample of its last read, without the clock
+# held low: it serves the extracted netlist, which simulates slowly.
+SEQUENCES = {
+    "full": [
+        (("write", 0x00), None),
+        (("write", 0xFF), 0x00),
+        (("read", 0x00), 0xFF),
+        (("read", 0xFF), 0x00),
+        (("read", 0x00), 0xFF),
+        (("read", 0xFF), 0x00),
+    ],
+    "short": [
+        (("write", 0x00), None),
+        (("write", 0xFF), 0x00),
+        (("read", 0x00), 0xFF),
+        (("read", 0xFF), 0x00),
+        (("read", 0x00), 0xFF),
+    ],
+}
+SEQUENCE = SEQUENCES["full"]
+HELD = True
 
 DEVICES = (
     "sky130_fd_pr__nfet_01v8",
@@ -335,6 +351,8 @@ def sample(edge):
 
 
 def stop_time():
+    if not HELD:
+        return sample(len(SEQUENCE) - 1) + 0.5
     return fall(len(SEQUENCE) - 1) + EDGE / 2 + HELD_LOW[-1] + 0.5
 
 
@@ -453,7 +471,7 @@ def deck(kind, corner, load, models, netlist, ports):
             lines.append(f".meas tran {name} TRIG v(clk{port}) VAL={half} RISE=1 TD={rise(edge) - 1:.4f}n "
                          f"TARG {out} VAL={half} CROSS=1 TD={rise(edge):.4f}n")
             measures.append(name)
-    for port in (0, 1):
+    for port in (0, 1) if HELD else ():
         for index, after in enumerate(HELD_LOW):
             for bit in range(BITS):
                 name = f"held{port}_{index}_{bit}"
@@ -474,8 +492,28 @@ def deck(kind, corner, load, models, netlist, ports):
     return "\n".join(lines) + "\n", measures
 
 
-def run_ngspice(folder, name, text, threads):
+def finished(folder, name, text):
+    """Log and wall time of an earlier run of the same deck that ended normally."""
+    paths = [os.path.join(folder, name + suffix) for suffix in (".sp", ".log")]
+    waves = os.path.join(folder, "waves.txt")
+    if not all(os.path.isfile(path) for path in paths + [waves]) or open(paths[0]).read() != text:
+        return None
+    log = open(paths[1], errors="replace").read()
+    if "Command terminated" in log or os.path.getmtime(waves) < os.path.getmtime(paths[0]):
+        return None
+    # The deck is written just before the simulator starts, and the log closes when it ends.
+    return log, os.path.getmtime(paths[1]) - os.path.getmtime(paths[0])
+
+
+def run_ngspice(folder, name, text, threads, reuse=False):
     os.makedirs(folder, exist_ok=True)
+    if reuse:
+        earlier = finished(folder, name, text)
+        if earlier:
+            print(f"reusing {folder}/{name}.log: its deck is unchanged")
+            return earlier
+    if os.path.exists(os.path.join(folder, "waves.txt")):
+        os.remove(os.path.join(folder, "waves.txt"))
     with open(os.path.join(folder, name + ".sp"), "w") as handle:
         handle.write(text)
     with open(os.path.join(folder, ".spiceinit"), "w") as handle:
@@ -546,6 +584,7 @@ def evaluate(kind, corner, load, folder, log, measures, wall):
     last = len(SEQUENCE) - 1
     for port in (0, 1):
         figures = {"rise": [], "fall": [], "hold": [], "settle rise": [], "settle fall": [],
+                   "slew rise": [], "slew fall": [], "past rise": [], "past fall": [],
                    "checked": 0, "held": []}
         for _, edge, word, before in [entry for entry in reads() if entry[0] == port]:
             for bit in range(BITS):
@@ -572,8 +611,22 @@ def evaluate(kind, corner, load, folder, log, measures, wall):
                 settled = crossings(times, waves[f"dout{port}_{bit}"], rail, rise(edge) + EDGE / 2, sample(edge))
                 settle = (settled[-1] if settled else sample(edge)) - (fall(edge) + EDGE / 2)
                 figures["settle rise" if expected else "settle fall"].append((settle, bit, edge))
+                # Transition between 20% and 80% of the supply, the thresholds of
+                # the standard cells' views, which time the capture registers.
+                marks = []
+                for fraction in ((0.2, 0.8) if expected else (0.8, 0.2)):
+                    found = crossings(times, waves[f"dout{port}_{bit}"], fraction * vdd,
+                                      rise(edge) + EDGE / 2, sample(edge))
+                    if not found:
+                        wrong.append(f"port {port} edge {edge} bit {bit} does not pass "
+                                     f"{fraction:.0%} of the supply before it is sampled")
+                    marks.append(found[-1] if found else None)
+                if None not in marks:
+                    figures["slew rise" if expected else "slew fall"].append((marks[1] - marks[0], bit, edge))
+                    figures["past rise" if expected else "past fall"].append(
+                        (marks[1] - (fall(edge) + EDGE / 2), bit, edge))
                 figures["hold"].append((values[f"hold{port}_{edge}_{bit}"] * 1e9, bit, edge))
-            if edge != last:
+            if edge != last or not HELD:
                 continue
             for index, after in enumerate(HELD_LOW):
                 for bit in range(BITS):
@@ -637,6 +690,26 @@ def report(results, path, notes):
                     row += f"{worst[0]:>10.3f}{worst[1]:>5}"
                 lines.append(row)
 
+    for key, title in (("slew", "dout transition from 20% to 80% of the supply (worst bit)"),
+                       ("past", "dout past 80% (rise) or 20% (fall) of the supply, from the falling "
+                                "clock edge (worst bit)")):
+        lines += ["", title]
+        header = f"{'corner':<7}{'netlist':<10}{'port':>4}  {'edge':<6}"
+        for load in loads:
+            header += f"{f'{load:g}fF':>10}{'bit':>5}"
+        lines.append(header)
+        for (kind, corner), by_load in groups.items():
+            for port in (0, 1):
+                for edge in ("rise", "fall"):
+                    row = f"{corner:<7}{kind:<10}{port:>4}  {edge:<6}"
+                    for load in loads:
+                        entries = by_load[load]["ports"][port][f"{key} {edge}"]
+                        if not entries:
+                            fail(f"no {key} {edge} figure for port {port} at {load:g} fF")
+                        worst = max(entries)
+                        row += f"{worst[0]:>10.3f}{worst[1]:>5}"
+                    lines.append(row)
+
     lines += ["", "output hold, next rising edge to the first dout change, when that edge starts "
               "a read of the other word"]
     lines.append(f"{'corner':<7}{'netlist':<10}{'port':>4}  {'load':>6}{'least ns':>10}{'bit':>5}{'median':>8}")
@@ -647,9 +720,14 @@ def report(results, path, notes):
                 lines.append(f"{corner:<7}{kind:<10}{port:>4}  {load:>4g}fF{least[0]:>10.3f}"
                              f"{least[1]:>5}{median:>8.3f}")
 
-    lines += ["", "clock held low after the last read, word checked "
-              f"{HELD_LOW[0]:g} and {HELD_LOW[1]:g} ns after its falling edge"]
-    for (kind, corner), by_load in groups.items():
+    if not HELD:
+        lines += ["", "clock held low after the last read: not simulated (short sequence)"]
+        groups_held = {}
+    else:
+        lines += ["", "clock held low after the last read, word checked "
+                  f"{HELD_LOW[0]:g} and {HELD_LOW[1]:g} ns after its falling edge"]
+        groups_held = groups
+    for (kind, corner), by_load in groups_held.items():
         for port in (0, 1):
             for load in loads:
                 held = by_load[load]["ports"][port]["held"]
@@ -670,7 +748,11 @@ def main():
     parser = argparse.ArgumentParser(description="SPICE read access of " + MACRO)
     parser.add_argument("outdir")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS))
-    parser.add_argument("--load", action="append", type=float, choices=LOADS_FF)
+    parser.add_argument("--load", action="append", type=float,
+                        help="fF on each read data pin (default: 20 and 5)")
+    parser.add_argument("--sequence", choices=sorted(SEQUENCES), default="full")
+    parser.add_argument("--reuse", action="store_true",
+                        help="keep the log of a deck that is unchanged and ran to its end")
     parser.add_argument("--netlist", help="extracted netlist of the macro (default: the kit's schematic)")
     parser.add_argument("--jobs", type=int, default=4, choices=(1, 2, 3, 4))
     options = parser.parse_args()
@@ -686,6 +768,11 @@ def main():
         fail(f"no netlist {netlist}")
     corners = options.corner or ["ss", "tt"]
     loads = options.load or list(LOADS_FF)
+    if any(not 0.0 < load <= 100.0 for load in loads):
+        fail(f"loads {loads} fF are outside 0 to 100 fF")
+    global SEQUENCE, HELD
+    SEQUENCE = SEQUENCES[options.sequence]
+    HELD = options.sequence == "full"
     outdir = os.path.abspath(options.outdir)
 
     ports, sizes = read_netlist(netlist)
@@ -714,7 +801,7 @@ def main():
 
     def simulate(run):
         corner, load, folder, text, measures = run
-        log, wall = run_ngspice(folder, "read_access", text, 1)
+        log, wall = run_ngspice(folder, "read_access", text, 1, options.reuse)
         return evaluate(kind, corner, load, folder, log, measures, wall)
 
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
