@@ -61,6 +61,7 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 signoff: gds synth-ihp check-floorplan check-sram-reads check-clocks check-memory-gates
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
+	$(MAKE) check-sram-edges
 	$(MAKE) paths
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-90

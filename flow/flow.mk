@@ -24,7 +24,7 @@ SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
-        check-floorplan check-clocks check-memory-gates check-sram-reads macro-access \
+        check-floorplan check-clocks check-memory-gates check-sram-reads check-sram-edges macro-access \
         sram-access sram-extract sram-wiring sram-access-layout
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
@@ -212,6 +212,34 @@ check-sram-reads: $(FLOW_RESULTS)/7_detail_place.odb constraints/func.sdc constr
 	        $(PNR) $(PNR_FLAGS) signoff/check_sram_reads.tcl > $$log 2>&1; \
 	    status=$$?; grep -h "^sram reads\|^PASS sram\|^FAIL sram" $$log; \
 	    grep -q "^PASS sram reads\|^FAIL sram reads" $$log || { tail -5 $$log; exit 1; }; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Every read of the routed layout with the macro's own read data edge, which
+# the sign-off cannot assign, at the slow corner's parasitics at both grades.
+# Each port's figures come from the macro's netlist at ss (Run 038): access
+# to the 50% point and transition from 20% to 80% of the slowest bit, the
+# load simulated on each pin, and the most wiring behind a pin of that port
+# in the macro's extracted layout. Port 0 is taken at 20 fF and port 1 at
+# 14 fF, each above the 15.1 and 9.9 fF that a pin drives in release 3.1 with
+# that wiring. The read arcs take the slower access, and both figures get 10%.
+SRAM_EDGE_PORT0      = 3.453 1.273 20 9.40
+SRAM_EDGE_PORT1      = 3.701 1.089 14 4.08
+SRAM_EDGE_MARGIN     = 1.1
+SRAM_FASTEST_READ_NS = 0.338
+SRAM_EDGE_SPEF      ?= build/handoff/montijo_psp.ss_100C_1v60.spef
+SRAM_EDGE_PERIODS    = 12.5 $(GRADE_90_PERIOD)
+
+check-sram-edges: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.sdc signoff/check_sram_edges.tcl
+	@for period in $(SRAM_EDGE_PERIODS); do \
+	    log=$(FLOW_LOGS)/check_sram_edges_$$period.log; \
+	    EDGE_DB=$(FLOW_RESULTS)/final.odb EDGE_SPEF=$(SRAM_EDGE_SPEF) EDGE_SDC=constraints/func.sdc \
+	        PIX_CLK_PERIOD=$$period EDGE_PORT0="$(SRAM_EDGE_PORT0)" EDGE_PORT1="$(SRAM_EDGE_PORT1)" \
+	        EDGE_MARGIN=$(SRAM_EDGE_MARGIN) EDGE_FASTEST_NS=$(SRAM_FASTEST_READ_NS) \
+	        EDGE_PINS=$(SRAM_READ_PINS) FLOW_KIT=$(FLOW_KIT) \
+	        $(PNR) $(PNR_FLAGS) signoff/check_sram_edges.tcl > $$log 2>&1; \
+	    status=$$?; grep -h "^sram edges\|^  \|^heavy\|^PASS sram\|^FAIL sram" $$log; \
+	    grep -q "^PASS sram edges\|^FAIL sram edges" $$log || { tail -5 $$log; exit 1; }; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 

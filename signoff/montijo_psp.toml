@@ -126,6 +126,14 @@ command = "make -o build/flow/7_detail_place.odb check-sram-reads"
 says    = "FAIL sram reads:"
 needs   = ["build/flow/7_detail_place.odb"]
 
+# The memory reads with the macro's own edge, from port 1's figures at 20 fF
+[[fault]]
+name    = "sram_edge_20ff_access"
+patch   = "tests/cases/sram_edge_20ff_access.patch"
+command = "make -o build/flow/final.odb -o build/handoff/montijo_psp.ss_100C_1v60.spef check-sram-edges"
+says    = "FAIL sram edges:"
+needs   = ["build/flow/final.odb", "build/handoff/montijo_psp.ss_100C_1v60.spef"]
+
 # A spare group moved into a column gap, out of its keep-out
 [[fault]]
 name    = "spare_group_in_column_gap"
