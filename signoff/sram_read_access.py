@@ -56,6 +56,14 @@ SEQUENCES = {
         (("read", 0xFF), 0x00),
         (("read", 0x00), 0xFF),
     ],
+    # Port 0 times its odd bits only; with a long period it shows in which
+    # phase of the clock a word reaches the pins
+    "pair": [
+        (("write", 0x00), None),
+        (("write", 0xFF), 0x00),
+        (("read", 0x00), 0xFF),
+        (("read", 0xFF), 0x00),
+    ],
 }
 SEQUENCE = SEQUENCES["full"]
 HELD = True
@@ -559,6 +567,32 @@ def crossings(times, values, level, start, end):
     return found
 
 
+def rising_crossings(times, values, level, start, end):
+    found = []
+    for index in range(1, len(times)):
+        if values[index - 1] < level <= values[index]:
+            low, high = values[index - 1] - level, values[index] - level
+            at = times[index - 1] + (times[index] - times[index - 1]) * low / (low - high)
+            if start < at < end:
+                found.append(at)
+    return found
+
+
+def arrivals(times, waves, vdd):
+    """Where each read's ones cross half the supply, for a run whose reads went wrong."""
+    print("rising read data bits crossing half the supply, from the falling edge of their read")
+    for port, edge, word, _ in reads():
+        ones = [bit for bit in range(BITS) if (word >> bit) & 1]
+        seen = []
+        for bit in ones:
+            ups = rising_crossings(times, waves[f"dout{port}_{bit}"], vdd / 2, fall(edge), fall(edge + 1))
+            if ups:
+                seen.append(ups[0] - fall(edge))
+        late = f"{min(seen):.3f} to {max(seen):.3f} ns" if seen else "none"
+        print(f"  port {port} edge {edge}: {len(seen)} of {len(ones)} ones rise, at {late}; "
+              f"next rising edge at {PERIOD / 2:.3f} ns")
+
+
 def wrong_level(level, expected, vdd):
     if expected:
         return level < 0.8 * vdd
@@ -571,13 +605,14 @@ def evaluate(kind, corner, load, folder, log, measures, wall):
     for name, value in re.findall(r"^(\w+)\s*=\s*([-+]?\d[\d.]*e[-+]\d+)", log, re.M):
         values[name.lower()] = float(value)
     missing = [name for name in measures if name not in values]
-    if missing:
-        fail(f"{len(missing)} measurements missing or failed in {folder} (first {missing[0]})")
     waves = read_waves(os.path.join(folder, "waves.txt"))
     wanted = ["time"] + [f"dout{port}_{bit}" for port in (0, 1) for bit in range(BITS)]
     if any(name not in waves for name in wanted):
         fail(f"waveforms of {folder} lack some dout pins")
     times = [at * 1e9 for at in waves["time"]]
+    if missing:
+        arrivals(times, waves, vdd)
+        fail(f"{len(missing)} measurements missing or failed in {folder} (first {missing[0]})")
 
     result = {"kind": kind, "corner": corner, "load": load, "wall": wall, "ports": {}, "wrong": []}
     wrong = result["wrong"]
@@ -745,12 +780,15 @@ def report(results, path, notes):
 # ------------------------------------------------------------------------------
 
 def main():
+    global SEQUENCE, HELD, PERIOD
     parser = argparse.ArgumentParser(description="SPICE read access of " + MACRO)
     parser.add_argument("outdir")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS))
     parser.add_argument("--load", action="append", type=float,
                         help="fF on each read data pin (default: 20 and 5)")
     parser.add_argument("--sequence", choices=sorted(SEQUENCES), default="full")
+    parser.add_argument("--period", type=float, default=PERIOD,
+                        help=f"clock period in ns, high half of it (default {PERIOD})")
     parser.add_argument("--reuse", action="store_true",
                         help="keep the log of a deck that is unchanged and ran to its end")
     parser.add_argument("--netlist", help="extracted netlist of the macro (default: the kit's schematic)")
@@ -770,9 +808,11 @@ def main():
     loads = options.load or list(LOADS_FF)
     if any(not 0.0 < load <= 100.0 for load in loads):
         fail(f"loads {loads} fF are outside 0 to 100 fF")
-    global SEQUENCE, HELD
     SEQUENCE = SEQUENCES[options.sequence]
     HELD = options.sequence == "full"
+    if not 5.0 <= options.period <= 50.0:
+        fail(f"period {options.period} ns is outside 5 to 50 ns")
+    PERIOD = options.period
     outdir = os.path.abspath(options.outdir)
 
     ports, sizes = read_netlist(netlist)
