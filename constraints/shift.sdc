@@ -58,10 +58,10 @@ set_timing_derate -late  1.05
 # the macro's transistor netlist at ss, 1.60 V, 100 C with 20 fF on each
 # read data pin, 3.94 ns, plus 10%: 4.33 ns over the view's fastest arc,
 # 0.338 ns, rounded up (Run 036). The 20 fF covers the macro's own wiring
-# behind each pin, at most 9.4 fF in its extracted layout, with the at most
-# 5.8 fF that a read data net of the layout carries with its pins (Run 038).
-# The view's sharp read data edge stays: make check-sram-edges times the
-# macro's own. The early side keeps 10% below the typical view.
+# behind each read data pin, from its extracted layout, with the layout's
+# net and pins, which make check-sram-edges holds within it (Run 038). The
+# view's sharp read data edge stays, and that check times the macro's own.
+# The early side keeps 10% below the typical view.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 12.9 $sram_cells

@@ -221,7 +221,7 @@ check-sram-reads: $(FLOW_RESULTS)/7_detail_place.odb constraints/func.sdc constr
 # to the 50% point and transition from 20% to 80% of the slowest bit, the
 # load simulated on each pin, and the most wiring behind a pin of that port
 # in the macro's extracted layout. Port 0 is taken at 20 fF and port 1 at
-# 14 fF, each above the 15.1 and 9.9 fF that a pin drives in release 3.1 with
+# 14 fF, each above the 15.5 and 9.3 fF that a pin drives in release 3.1 with
 # that wiring. The read arcs take the slower access, and both figures get 10%.
 SRAM_EDGE_PORT0      = 3.453 1.273 20 9.40
 SRAM_EDGE_PORT1      = 3.701 1.089 14 4.08
