@@ -24,7 +24,7 @@ SRAM_LEF      = $(FLOW_KIT)/$(SRAM).lef
 SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
-        check-floorplan check-clocks check-memory-gates check-sram-reads check-sram-edges macro-access \
+        check-floorplan check-clocks check-memory-gates check-sram-reads check-sram-edges check-sram-extracted macro-access \
         sram-access sram-extract sram-wiring sram-access-layout
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
@@ -242,6 +242,16 @@ check-sram-edges: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.s
 	    grep -q "^PASS sram edges\|^FAIL sram edges" $$log || { tail -5 $$log; exit 1; }; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The same timing with the macro's extracted layout at ss, 5 fF on each pin
+# and its wiring in the netlist (Run 038). The reads miss by over 4 ns at
+# both grades, a miss listed in signoff/pending, so the target stays out of
+# make signoff and CI, and fails.
+SRAM_EXTRACTED_PORT0 = 7.868 1.490 5 0
+SRAM_EXTRACTED_PORT1 = 7.621 1.229 5 0
+
+check-sram-extracted: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.sdc signoff/check_sram_edges.tcl
+	$(MAKE) check-sram-edges SRAM_EDGE_PORT0="$(SRAM_EXTRACTED_PORT0)" SRAM_EDGE_PORT1="$(SRAM_EXTRACTED_PORT1)"
 
 # Trial route of the memory pins on a placed database
 macro-access: $(FLOW_RESULTS)/7_detail_place.odb

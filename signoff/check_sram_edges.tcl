@@ -59,12 +59,17 @@ foreach port {0 1} {
         exit 1
     }
     foreach figure $figures {
-        if {![string is double -strict $figure] || $figure <= 0} {
-            puts "FAIL sram edges: EDGE_PORT$port holds '$figure', which is no positive number"
+        if {![string is double -strict $figure] || $figure < 0} {
+            puts "FAIL sram edges: EDGE_PORT$port holds '$figure', which is no number of zero or more"
             exit 1
         }
     }
     lassign $figures port_access($port) port_slew($port) port_load($port) port_wiring($port)
+    # The wiring may be zero, for a netlist that holds it already
+    if {$port_access($port) == 0 || $port_slew($port) == 0 || $port_load($port) == 0} {
+        puts "FAIL sram edges: EDGE_PORT$port gives no access, transition or load"
+        exit 1
+    }
     set access_ns [expr {max($access_ns, $port_access($port) * $margin)}]
 }
 set derate     [expr {$access_ns / $::env(EDGE_FASTEST_NS)}]
@@ -154,10 +159,11 @@ foreach entry [lrange $with_edge 0 4] {
 }
 if {$heavy > 0} {
     puts "FAIL sram edges: $heavy read data pins drive more than their port's simulated load"
-    exit 1
 }
 if {$negative > 0} {
     puts "FAIL sram edges: $negative reads have negative slack with the macro's own edge"
+}
+if {$heavy > 0 || $negative > 0} {
     exit 1
 }
 puts "PASS sram edges"
