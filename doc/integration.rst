@@ -101,15 +101,18 @@ Pin            Use                           ``func``     ``shift``
 Every memory read takes the low phase of ``pix_clk``: the macro returns
 the word after the falling edge at its clock pin, and the capture register
 takes it at the next rising edge (Specification, Section 5.5). The low time
-of ``pix_clk`` at the block's pin must therefore be at least 5.23 ns at
-both grades, so the high time may be at most 5.88 ns at 90 MHz (52.9% of
-the period) and 7.27 ns at 80 MHz (58.2%). This is the half period less the
-sign-off's slack of the worst read at ss, 0.331 ns at 90 MHz and 1.026 ns
-at 80 MHz, with the constraints' 0.4 ns of setup uncertainty kept (Run 037). The
-macro's read data rise over about 2 ns at ss, which its view does not show
-(Run 036). With that transition at the read data pins the reads need up to
-6.02 ns of low time at 80 MHz, and at 90 MHz they are not shown to fit the
-low phase at all (``signoff/pending``).
+of ``pix_clk`` at the block's pin must therefore be at least 5.47 ns at
+both grades, so the high time may be at most 5.64 ns at 90 MHz (50.8% of
+the period) and 7.03 ns at 80 MHz (56.2%). This is the half period less the
+slack of the worst read at ss with the macro's own read data edge, 0.085 ns
+at 90 MHz and 0.780 ns at 80 MHz (``make check-sram-edges``, Run 038), with
+the constraints' 0.4 ns of setup uncertainty kept. The sign-off, which
+takes the view's sharp edge, gives 0.331 and 1.026 ns (Run 037), that is a
+low time of 5.23 ns. Both rest on the access of the macro's transistor
+netlist. The macro's extracted layout reads in 7.6 to 7.9 ns at ss, and on
+that figure the reads would need a low time of about 10.5 ns, which leaves
+no high time at 90 MHz and 2.0 ns at 80 MHz: the memory reads are not shown
+to meet ss at either grade (Specification, Section 5.5; ``signoff/pending``).
 
 Each reset is asserted asynchronously and released through two flip-flops
 of its own clock. A reset must be held low for at least 75 ns, and both
@@ -586,10 +589,11 @@ Release  Layout        Rebuilt      Runs                  Content
                                                           arithmetic, no clock trim, the same RTL,
                                                           the mended ``register_events`` run;
                                                           signed off at both grades
-3.1      ``11dbb7d``   ``11dbb7d``  036, 037              3.0 with every SRAM read timed at the
+3.1      ``11dbb7d``   ``11dbb7d``  036 to 038            3.0 with every SRAM read timed at the
                                                           access simulated at ss, synthesized and
                                                           laid out again; signed off at both
-                                                          grades
+                                                          grades; reads not shown at ss on the
+                                                          extracted SRAM layout
 =======  ============  ===========  ====================  ==========================================
 
 9.2 Release 3.1
@@ -603,13 +607,15 @@ Run 036). The constraints of both modes time every read arc at that figure
 plus 10%, 4.33 ns, at every corner, and ``make check-sram-reads`` holds
 each read data pin in use to it at both grades. The reads fit the
 low phase of ``pix_clk`` at both grades, with 0.331 ns to spare at 90 MHz
-and 1.026 ns at 80 MHz in the sign-off, which takes the view's fast
-transition at the read data pins. With the macro's own transition of 1 to
-2 ns the worst read reads -0.07 to -0.46 ns at 90 MHz and +0.62 to +0.24 ns
-at 80 MHz, so the reads are not shown to meet ss at 90 MHz, and
-``signoff/pending`` lists them. The capture is not retimed, and the RTL, the
-latency of 44 cycles and the line of 8,192 cycles are unchanged. The chip
-must give ``pix_clk`` a low time of at least 5.23 ns (Section 3).
+and 1.026 ns at 80 MHz in the sign-off, which takes the view's sharp edge
+at the read data pins, and with 0.085 and 0.780 ns with the macro's own
+edge of 1.2 to 1.4 ns, which ``make check-sram-edges`` times (Run 038).
+The capture is not retimed, and the RTL, the latency of 44 cycles and the
+line of 8,192 cycles are unchanged. The chip must give ``pix_clk`` a low
+time of at least 5.47 ns (Section 3). The macro's extracted layout reads
+2.3 times more slowly at ss than its transistor netlist, and on that access
+the reads miss the low phase by over 4 ns at both grades, a miss that
+``signoff/pending`` lists (Run 038).
 
 The constraints changed, so the block was synthesized and laid out again
 from the same RTL and scripts. Synthesis builds the same 4,940 flip-flops
@@ -619,7 +625,12 @@ change file names the cells and nets of the new layout. From a clean clone
 of ``11dbb7d`` with an empty ``build/``, beside the locked limits, ``make
 signoff`` gave SIGNOFF PASS at 80 MHz, at 90 MHz and for the trial ECO
 variant, and ``make release`` passed the release bars at both grades (Run
-037). The figures of release 3.1 are those of the README.
+037). From a clean clone of ``64890c5``, whose constraints differ in
+comments only and whose ``make signoff`` adds ``check-sram-edges``, the
+same synthesized netlist, routed netlist and DEF were built again, byte for
+byte, and ``make signoff`` gave SIGNOFF PASS at both grades and for the
+trial ECO variant, with every figure of Run 037 (Run 038). The figures of
+release 3.1 are those of the README.
 
 On the flow's own draw the channel mouths read 58.7, 58.9 and 53.5% at the
 first global route, the tightest area 119% and 3.9% of the die over 100%
@@ -628,9 +639,9 @@ draws of release 3.1 were taken, so the observation of release 3.0 below
 stands for it too.
 
 Release 3.1 is rebuilt with ``git checkout 11dbb7d`` (or the latest commit,
-since later commits change only records, documents and the memory
-simulation scripts) and ``make signoff``, then ``make release`` for the
-bars. Its metal-only ECO path, with the change file of that commit, serves
+since later commits change only records, documents, comments, the memory
+simulation scripts and the project's own checks, and build the same
+layout) and ``make signoff``, then ``make release`` for the bars. Its metal-only ECO path, with the change file of that commit, serves
 the masks of release 3.1 only.
 
 9.3 Release 3.0
@@ -784,11 +795,19 @@ Target                    Result
 ``check-sram-reads``      every SRAM read arc in use, as each mode's constraints
                           time it at both grades, against the access measured
                           at ss
+``check-sram-edges``      every SRAM read of the routed layout at both grades
+                          with the macro's own read data edge at ss, and each
+                          read data pin's load against the load simulated
+``check-sram-extracted``  the same with the extracted SRAM layout's access at
+                          ss, a listed miss that fails (``signoff/pending``)
 ``sram-access``           SRAM read access and output hold from the kit's
                           transistor netlist at ss and tt, ``build/sram_access``
                           (about 50 minutes, not in ``make test``)
 ``sram-extract``          capacitance extraction of the SRAM's layout for
                           ``sram-access``
+``sram-wiring``           the extracted wiring behind each SRAM read data pin
+``sram-access-layout``    SRAM reads on the extracted layout at ss with 5 fF
+                          (about 1.5 hours, not in ``make test``)
 ``check-supply-current``  current of each supply segment and via against the
                           LEF's limits, after the sign-off run
 ``handoff``               GDS, LEF, Liberty and SPEF by corner, netlist, SDC by

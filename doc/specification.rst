@@ -595,19 +595,53 @@ tt, 1.80 V, 25 C    2.71 ns     2.19 ns     ``dout1``, rising
 The read data pins return to zero in the high phase of the clock, while the
 macro precharges, so a word that ends in 0 is on the pin before the falling
 edge, and the access is set by the bits that rise. A word stays on the pins
-for at least 3.36 ns (ss) and 1.85 ns (tt) after the next rising edge that
-carries an access, with 5 fF on each pin, and it stays while the clock is
-held low. At tt the access is 5.6 times the typical view's slowest arc, so
+for at least 3.36 ns (ss), 1.85 ns (tt) and 1.24 ns (ff, 1.95 V, -40 C,
+Run 038) after the next rising edge that carries an access, with 5 fF on
+each pin, and it stays while the clock is held low. At tt the access is 5.6 times the typical view's slowest arc, so
 the view cannot time the reads.
 
-The netlist has no wiring. No read data net of the layout carries more than
-5 fF, so the 20 fF load also stands for the macro's own wiring from its
-output stage to the pin. The wiring of the bit lines and word lines is not
-in the figure. The constraints time every read arc at the ss figure at
-20 fF plus 10%, 4.33 ns, at every corner (Section 9), and
-``make check-sram-reads`` holds each of the 256 read data pins in use to
-that figure in both modes at both grades. The memory's input checks and
-power still rest on the typical view.
+The netlist has no wiring. In the macro's extracted layout the wiring
+behind a read data pin carries 6.7 to 9.4 fF at port 0 and 3.3 to 4.1 fF at
+port 1, and in the layout of release 3.1 a read data net carries at most
+6.1 fF with the capture register's input pin, so no pin drives more than
+15.5 fF (port 0) and 9.3 fF (port 1), within the 20 fF simulated (Run 038).
+The wiring of the bit lines and word lines is not in the figure.
+
+That wiring slows the macro. Its extracted layout (capacitance only)
+simulated at ss with 5 fF on each pin returns every word only when the low
+phase is long: with a 10 ns low phase the access is 7.87 ns at port 0 and
+7.62 ns at port 1, 2.3 times the transistor netlist's with the same load,
+and with the low phase of 6.25 ns the word reaches the pins 1.35 to 1.64 ns
+after the next rising edge and leaves again when that edge's precharge
+starts, so no read returns its word (Run 038). On that figure the reads do
+not fit the low phase of ``pix_clk`` at either grade, and they stand as a
+miss (Section 9). The transistor netlist's figure is the one that is timed:
+the constraints time every read arc at the ss figure at 20 fF plus 10%,
+4.33 ns, at every corner (Section 9), and ``make check-sram-reads`` holds
+each of the 256 read data pins in use to that figure in both modes at both
+grades.
+
+The read data pins rise slowly, which the view does not show: from 20% to
+80% of the supply a rising bit takes the following times at ss (Run 038).
+
+=====  ===========  ==========  ==========
+Port   5 fF         14 fF       20 fF
+=====  ===========  ==========  ==========
+0      0.616 ns     1.045 ns    1.273 ns
+1      0.665 ns     1.089 ns    1.346 ns
+=====  ===========  ==========  ==========
+
+A slow edge raises the capture register's setup time, and the sign-off
+times the capture with the view's edge of 0.016 ns and takes no assigned
+transition. ``make check-sram-edges`` therefore times every read of the
+routed layout at ss at both grades with the read arcs at port 1's access
+with 14 fF plus 10% (4.07 ns), and with port 0's transition at 20 fF and
+port 1's at 14 fF, plus 10%, at their read data pins; each pin's load with
+the macro's own wiring must stay within its port's load. In release 3.1
+the worst read keeps +0.085 ns at 90 MHz and +0.780 ns at 80 MHz this way,
+against +0.314 and +1.009 ns with the view's edge on the same parasitics
+(Run 038). The memory's input checks and power still rest on the typical
+view.
 
 6. Sequencer and framing
 ========================
@@ -1158,9 +1192,13 @@ The memory reads are timed with the access measured at ss (Section 5.5).
 The other memory figures rest on the typical-only view of the macro, and all
 are estimates. At 90 MHz the memory reads keep 0.331 ns of slack at ss in
 the sign-off's timing and the memory clock gate enables 3.643 ns, against
-1.026 and 5.032 ns at 80 MHz (Run 037). The reads need a low phase of
-``pix_clk`` of at least 5.23 ns at both grades (Integration Notes,
-Section 3).
+1.026 and 5.032 ns at 80 MHz (Run 037). With the macro's own read data
+edge the reads keep 0.085 ns at 90 MHz and 0.780 ns at 80 MHz (Section 5.5,
+Run 038), so they need a low phase of ``pix_clk`` of at least 5.47 ns at
+both grades (Integration Notes, Section 3). With the access of the macro's
+extracted layout (Section 5.5) they miss by 4.24 ns at 80 MHz and 4.93 ns
+at 90 MHz, and would need a low phase of about 10.5 ns: the memory reads
+are not shown to meet ss at either grade.
 
 Power is planned at 32 mW for the SRAMs (4 mW each) and about 30 mW of logic
 at the typical corner. Static IR drop must stay within 3% on each rail. The
