@@ -201,10 +201,14 @@ netlist lacks, reads 2.3 times more slowly at ss, and its reads miss the
 low phase by 4.2 ns at 80 MHz and 4.9 ns at 90 MHz. On that figure no read
 returns its word at ss at either grade, and every height would be wrong.
 The capture cannot be retimed to catch the word: at 12.5 ns the word
-reaches the pins 1.35 to 1.64 ns after the capture edge and is gone about
-1.7 ns later, when the next read's precharge starts, and at faster corners
-it comes earlier. Only a longer low phase at the macro's clock pin mends
-it, a change of the clocking, which this job does not make. The reads at
+reaches the pins 1.35 to 1.64 ns after the capture edge (80% of the supply
+2.0 to 2.4 ns after that edge's time, by the run with the long low phase)
+and is gone about 1.7 ns later, when the next read's
+precharge starts. A capture clock delayed past that point at ss would
+miss the word at ff, where the transistor netlist holds the previous word
+only 1.24 ns after the rising edge (Section 3.5), and no other edge of
+``pix_clk`` falls inside the window. Only a longer low phase at the macro's
+clock pin mends it, a change of the clocking, which this job does not make. The reads at
 ss are therefore listed plainly as a miss: ``signoff/pending`` holds a row
 of the project's own with the figure and cause, in place of the row on the
 transition, and the README's status and setup row say that these paths
