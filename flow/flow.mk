@@ -25,7 +25,7 @@ SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
         check-floorplan check-clocks check-memory-gates check-sram-reads check-sram-edges check-sram-extracted macro-access \
-        sram-access sram-extract sram-wiring sram-access-layout
+        sram-access sram-extract sram-wiring sram-access-layout sram-lvs
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -188,6 +188,19 @@ $(SRAM_EXTRACTED): signoff/sram_extract.tcl
 # both ports; the one deck runs for about 1.5 hours, out of CI.
 sram-wiring: signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
 	python3 signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
+
+# The extracted layout against the kit's transistor netlist, capacitors left
+# out, by the open layout-versus-schematic tool (about 15 minutes). It fails
+# unless the circuits match; property differences are printed.
+sram-lvs: $(SRAM_EXTRACTED)
+	@mkdir -p $(SRAM_ACCESS_DIR)/lvs
+	grep -v '^C' $(SRAM_EXTRACTED) > $(SRAM_ACCESS_DIR)/lvs/layout.spice
+	cd $(SRAM_ACCESS_DIR)/lvs && netgen -batch lvs "layout.spice $(SRAM)" \
+	    "$(abspath $(SRAM_VIEWS))/spice/$(SRAM).spice $(SRAM)" \
+	    $(PDK_ROOT)/sky130A/libs.tech/netgen/sky130A_setup.tcl report.txt > netgen.log 2>&1
+	@grep -h "^Number of devices\|^Number of nets\|symmetries\|^Final result" $(SRAM_ACCESS_DIR)/lvs/report.txt
+	@echo "property differences: $$(grep -c 'circuit1:' $(SRAM_ACCESS_DIR)/lvs/report.txt)"
+	@grep -q "^Final result: Circuits match uniquely" $(SRAM_ACCESS_DIR)/lvs/report.txt
 
 sram-access-layout: signoff/sram_read_access.py $(SRAM_EXTRACTED)
 	python3 signoff/sram_read_access.py --corner ss --load 5 --sequence short --jobs 1 \
