@@ -808,6 +808,8 @@ Target                    Result
 ``sram-wiring``           the extracted wiring behind each SRAM read data pin
 ``sram-access-layout``    SRAM reads on the extracted layout at ss with 5 fF
                           (about 1.5 hours, not in ``make test``)
+``sram-lvs``              the extracted SRAM layout against the kit's
+                          transistor netlist
 ``check-supply-current``  current of each supply segment and via against the
                           LEF's limits, after the sign-off run
 ``handoff``               GDS, LEF, Liberty and SPEF by corner, netlist, SDC by

@@ -134,9 +134,20 @@ after the falling edge, 2.3 times the transistor netlist with the same
 load (3.27 and 2.80 ns). The extraction carries capacitance only, no
 resistance, and the kit's extraction rules give diffusion no wiring
 capacitance, so the junctions that the transistor models hold are not
-counted twice; it has not been compared with the
-schematic netlist device by device. The reads of the extracted layout were
-not simulated at tt or ff.
+counted twice.
+
+The extracted netlist, capacitors left out, was compared with the kit's
+transistor netlist by the open layout-versus-schematic tool (``make
+sram-lvs``, 14 minutes): the circuits match uniquely, with 92,694 devices
+and 20,911 nets once parallel devices are merged. 132 merged devices differ
+in width, 27.3 um in the layout against 54.6 um in the netlist: the
+transistors with their gate held at ground on the port 1 bit lines of each
+column, and in the replica and dummy columns, of which the layout holds
+130 on each bit line and the netlist 260. They are off and add only
+capacitance, and less of it in the layout, so the slower read of the
+extracted layout is its wiring's. A copy of the extracted netlist with one
+transistor taken out fails the same target. The reads of the extracted
+layout were not simulated at tt or ff.
 
 With those figures plus 10% (8.655 ns on the read arcs, 1.639 and 1.352 ns
 of transition), ``check-sram-edges`` gives the worst read of release 3.1 as
@@ -259,7 +270,6 @@ differ in comments only, gave the same netlist.
 ===========
 
 No change of the clocking or of the memory (Section 4). The extracted
-layout was simulated at ss only and with no resistance, and has not been
-compared with the schematic netlist device by device. No corner but ss for
+layout was simulated at ss only and with no resistance. No corner but ss for
 the edge, no address but the two ends of the range. The macro's input
 checks stay on its typical view.
