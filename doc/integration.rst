@@ -544,6 +544,8 @@ must cover them.
   only a typical Liberty view. Their read access was simulated on the kit's
   transistor netlist, without the macro's wiring, at ss and tt, and the
   constraints time every read with it (Specification, Section 5.5). The
+  macro's extracted layout, with its wiring, reads 2.3 times more slowly at
+  ss, and on that access the reads miss (``signoff/pending``). The
   input checks, the power and the IR drop of the macros rest on the typical
   view, so every memory path, the block's power and its IR drop are
   estimates. The view charges the same clock energy on an edge without an
