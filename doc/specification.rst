@@ -607,7 +607,7 @@ port 1, and in the layout of release 3.1 a read data net carries at most
 15.5 fF (port 0) and 9.3 fF (port 1), within the 20 fF simulated (Run 038).
 The wiring of the bit lines and word lines is not in the figure.
 
-That wiring slows the macro. Its extracted layout (capacitance only),
+The macro's wiring slows it. Its extracted layout (capacitance only),
 which matches the transistor netlist device for device but for the width of
 some transistors that are held off, simulated at ss with 5 fF on each pin
 returns every word only when the low
