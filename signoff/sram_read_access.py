@@ -673,6 +673,9 @@ def evaluate(kind, corner, load, folder, log, measures, wall):
                                      "after the last falling edge")
         for edge in ("rise", "fall", "hold"):
             if not figures[edge]:
+                for text in wrong[:8]:
+                    print(f"wrong read: {text}")
+                arrivals(times, waves, vdd)
                 fail(f"no {edge} figure for port {port} in {folder}")
         result["ports"][port] = figures
     return result
