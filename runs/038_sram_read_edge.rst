@@ -146,8 +146,19 @@ column, and in the replica and dummy columns, of which the layout holds
 130 on each bit line and the netlist 260. They are off and add only
 capacitance, and less of it in the layout, so the slower read of the
 extracted layout is its wiring's. A copy of the extracted netlist with one
-transistor taken out fails the same target. The reads of the extracted
-layout were not simulated at tt or ff.
+transistor taken out fails the same target.
+
+At tt, 1.80 V, 25 C, the extracted layout with the 10 ns low phase (the
+same sequence, 110 minutes) returned every word at its sample, 160 bits.
+The ones of each read crossed half the supply 4.61 to 4.91 ns after the
+falling edge, 2.2 times the transistor netlist at tt with the same load
+(2.19 ns), but port 0's odd bits in its second read crossed it three times
+within about 0.4 ns, the last about 5.2 ns after the edge, so the script
+stopped on them without its table and printed the arrivals instead. At tt
+the word thus reaches the pins about 1.05 ns before the end of the 80 MHz
+low phase and 0.35 ns before the 90 MHz one, before the capture register's
+setup, the edge's transition and any margin; the reads were not timed with
+it. The extracted layout was not simulated at ff.
 
 With those figures plus 10% (8.655 ns on the read arcs, 1.639 and 1.352 ns
 of transition), ``check-sram-edges`` gives the worst read of release 3.1 as
@@ -270,6 +281,6 @@ differ in comments only, gave the same netlist.
 ===========
 
 No change of the clocking or of the memory (Section 4). The extracted
-layout was simulated at ss only and with no resistance. No corner but ss for
+layout was simulated at ss and tt only, and with no resistance. No corner but ss for
 the edge, no address but the two ends of the range. The macro's input
 checks stay on its typical view.
