@@ -617,7 +617,8 @@ and with the low phase of 6.25 ns the word reaches the pins 1.35 to 1.64 ns
 after the next rising edge and leaves again when that edge's precharge
 starts, so no read returns its word (Run 038). On that figure the reads do
 not fit the low phase of ``pix_clk`` at either grade, and they stand as a
-miss (Section 9). The transistor netlist's figure is the one that is timed:
+miss (Section 9). At tt, 1.80 V, 25 C, the extracted layout's word reaches
+the pins 4.6 to 5.2 ns after the falling edge. The transistor netlist's figure is the one that is timed:
 the constraints time every read arc at the ss figure at 20 fF plus 10%,
 4.33 ns, at every corner (Section 9), and ``make check-sram-reads`` holds
 each of the 256 read data pins in use to that figure in both modes at both
