@@ -228,8 +228,9 @@ APB transfer in the first cycle after           ``pready`` stays low until the s
 APB transfer during or just after a pixel       completes normally
 reset
 an event in the pixel domain just before or     counted once, or not at all if ``presetn`` is low
-during a reset                                  when it occurs or rose less than three
-                                                ``pix_clk`` cycles before
+during a reset                                  when it occurs or rose less than two ``pix_clk``
+                                                cycles before; in the third cycle after
+                                                ``presetn`` rises it may be lost
 ==============================================  ===================================================
 
 No reset alone creates an interrupt or a line count. A pixel reset creates
