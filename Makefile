@@ -24,7 +24,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci lock function early signoff release clean check-supply-current \
-        supply-current-case eco-signoff signoff-90 grade-90 rank-positions
+        supply-current-case eco-signoff signoff-90 grade-90 rank-positions signoff-status \
+        listed-check-cases
 
 all: place
 
@@ -35,7 +36,7 @@ all: place
 test: ci
 
 ci: lock sim event-sweep-short event-faults synth place check-floorplan check-sram-reads check-memory-gates supply-current-case equiv-layout early \
-    scan-ports function
+    scan-ports listed-check-cases function
 	@echo "ci: every stage passed"
 
 lock:
@@ -57,16 +58,45 @@ early: $(FLOW_RESULTS)/7_detail_place.def
 
 # Every result from the committed files, then the sign-off command and the
 # project's own checks on the routed layout, at both speed grades of the
-# one layout: 80 MHz (the block's configuration) and 90 MHz (the layout's own)
+# one layout: 80 MHz (the block's configuration) and 90 MHz (the layout's own).
+# A check of the project's own whose miss stands in signoff/pending is run
+# and its failure printed as the listed miss, and the run goes on; the last
+# lines say that the design is not signed off while such a row stands.
 signoff: gds synth-ihp check-floorplan check-sram-reads check-clocks check-memory-gates
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_RESULTS)/final.v
 	$(MAKE) handoff
 	$(MAKE) check-sram-edges
+	$(MAKE) listed-sram-extracted
 	$(MAKE) paths
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) signoff-90
 	$(MAKE) check-supply-current
 	$(MAKE) eco-signoff
+	$(MAKE) signoff-status
+
+# The rows of the project's own in signoff/pending; while one stands, the
+# design is not signed off, whatever the sign-off command's verdicts
+signoff-status:
+	@signoff/listed_check.sh status signoff/pending montijo_psp
+
+# The listed check must fail on a failing check that the pending list does
+# not name, on one that passes while its row stands and on one that stops
+# short of its verdicts, and print a listed miss where the row stands
+LISTED_CASE = signoff/listed_check.sh run tests/cases/listed_check.pending
+LISTED_LOG  = $(SIGNOFF_OUT)/listed_check_case.log
+
+listed-check-cases: signoff/listed_check.sh tests/cases/listed_check.pending
+	@mkdir -p $(SIGNOFF_OUT)
+	$(LISTED_CASE) case-listed-miss "case" 2 $(LISTED_LOG) -- \
+	    sh -c 'echo "FAIL case: one"; echo "FAIL case: two"; exit 1' | tee $(LISTED_LOG).out
+	grep -q "^LISTED MISS case-listed-miss: 2 of 2 verdicts fail" $(LISTED_LOG).out
+	! $(LISTED_CASE) case-unlisted "case" 2 $(LISTED_LOG) -- \
+	    sh -c 'echo "FAIL case: one"; echo "FAIL case: two"; exit 1'
+	! $(LISTED_CASE) case-listed-miss "case" 2 $(LISTED_LOG) -- \
+	    sh -c 'echo "PASS case: one"; echo "PASS case: two"'
+	! $(LISTED_CASE) case-listed-miss "case" 2 $(LISTED_LOG) -- \
+	    sh -c 'echo "FAIL case: one"; exit 1'
+	@echo "listed check: fails on an unlisted failure, a listed pass and a missing verdict, as it must"
 
 # The 90 MHz grade: the design description at that period, then the whole
 # sign-off of the same layout
@@ -131,6 +161,7 @@ supply-current-case:
 release: $(GRADE_90_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release
 	$(SIGNOFF) run $(SIGNOFF_90) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/release_90
+	$(MAKE) signoff-status
 
 clean:
 	rm -rf build/synth build/ihp build/flow build/sim build/signoff build/eco build/grade_90

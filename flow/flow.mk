@@ -25,7 +25,7 @@ SRAM_LIB      = $(FLOW_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 .PHONY: floorplan global-place place cts global-route route eco final gds layout-picture \
         check-floorplan check-clocks check-memory-gates check-sram-reads check-sram-edges check-sram-extracted macro-access \
-        sram-access sram-extract sram-wiring sram-access-layout sram-lvs
+        listed-sram-extracted sram-access sram-extract sram-wiring sram-access-layout sram-lvs
 
 floorplan:      $(FLOW_RESULTS)/3_pdn.odb
 global-place:   $(FLOW_RESULTS)/4_global_place.odb
@@ -183,9 +183,10 @@ $(SRAM_EXTRACTED): signoff/sram_extract.tcl
 	    signoff/sram_extract.tcl $(SRAM_ACCESS_DIR)/extract
 
 # The extracted wiring behind each read data pin, and the read access of the
-# extracted layout at ss with 5 fF on each pin, which the layout's read data
-# nets do not exceed (Run 038). The short sequence raises every data bit on
-# both ports; the one deck runs for about 1.5 hours, out of CI.
+# extracted layout at ss with 5 fF on each pin, which three read data nets of
+# the layout exceed, with up to 6.1 fF (Run 038). The short sequence raises
+# every data bit on both ports; the one deck runs for about 1.5 hours, out of
+# CI.
 sram-wiring: signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
 	python3 signoff/sram_pin_wiring.py $(SRAM_EXTRACTED)
 
@@ -242,10 +243,13 @@ SRAM_EDGE_MARGIN     = 1.1
 SRAM_FASTEST_READ_NS = 0.338
 SRAM_EDGE_SPEF      ?= build/handoff/montijo_psp.ss_100C_1v60.spef
 SRAM_EDGE_PERIODS    = 12.5 $(GRADE_90_PERIOD)
+SRAM_EDGE_LOG       ?= check_sram_edges
 
+# Every grade is timed and printed with a verdict line of its own; the
+# target fails after the last if any grade failed
 check-sram-edges: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.sdc signoff/check_sram_edges.tcl
-	@for period in $(SRAM_EDGE_PERIODS); do \
-	    log=$(FLOW_LOGS)/check_sram_edges_$$period.log; \
+	@failed=0; for period in $(SRAM_EDGE_PERIODS); do \
+	    log=$(FLOW_LOGS)/$(SRAM_EDGE_LOG)_$$period.log; \
 	    EDGE_DB=$(FLOW_RESULTS)/final.odb EDGE_SPEF=$(SRAM_EDGE_SPEF) EDGE_SDC=constraints/func.sdc \
 	        PIX_CLK_PERIOD=$$period EDGE_PORT0="$(SRAM_EDGE_PORT0)" EDGE_PORT1="$(SRAM_EDGE_PORT1)" \
 	        EDGE_MARGIN=$(SRAM_EDGE_MARGIN) EDGE_FASTEST_NS=$(SRAM_FASTEST_READ_NS) \
@@ -253,18 +257,30 @@ check-sram-edges: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.s
 	        $(PNR) $(PNR_FLAGS) signoff/check_sram_edges.tcl > $$log 2>&1; \
 	    status=$$?; grep -h "^sram edges\|^  \|^heavy\|^PASS sram\|^FAIL sram" $$log; \
 	    grep -q "^PASS sram edges\|^FAIL sram edges" $$log || { tail -5 $$log; exit 1; }; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
+	    if [ $$status -eq 0 ]; then echo "PASS sram edges grade $$period ns"; \
+	    else echo "FAIL sram edges grade $$period ns"; failed=1; fi; \
+	done; exit $$failed
 
 # The same timing with the macro's extracted layout at ss, 5 fF on each pin
 # and its wiring in the netlist (Run 038). The reads miss by over 4 ns at
-# both grades, a miss listed in signoff/pending, so the target stays out of
-# make signoff and CI, and fails.
+# both grades, the miss that the row montijo_psp-reads-extracted of
+# signoff/pending lists, so the target fails. make signoff runs it through
+# listed-sram-extracted, which prints the failure as that listed miss and
+# goes on while the row stands, and fails if the check passes, fails
+# unlisted or reaches no verdict. It stays out of CI, which has no routed
+# layout.
 SRAM_EXTRACTED_PORT0 = 7.868 1.490 5 0
 SRAM_EXTRACTED_PORT1 = 7.621 1.229 5 0
+SRAM_EXTRACTED_ROW   = montijo_psp-reads-extracted
 
 check-sram-extracted: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) constraints/func.sdc signoff/check_sram_edges.tcl
-	$(MAKE) check-sram-edges SRAM_EDGE_PORT0="$(SRAM_EXTRACTED_PORT0)" SRAM_EDGE_PORT1="$(SRAM_EXTRACTED_PORT1)"
+	$(MAKE) check-sram-edges SRAM_EDGE_PORT0="$(SRAM_EXTRACTED_PORT0)" SRAM_EDGE_PORT1="$(SRAM_EXTRACTED_PORT1)" \
+	    SRAM_EDGE_LOG=check_sram_extracted
+
+listed-sram-extracted: $(FLOW_RESULTS)/final.odb $(SRAM_EDGE_SPEF) signoff/listed_check.sh signoff/pending
+	@mkdir -p $(FLOW_LOGS)
+	signoff/listed_check.sh run signoff/pending $(SRAM_EXTRACTED_ROW) "sram edges grade" \
+	    $(words $(SRAM_EDGE_PERIODS)) $(FLOW_LOGS)/listed_sram_extracted.log -- $(MAKE) check-sram-extracted
 
 # Trial route of the memory pins on a placed database
 macro-access: $(FLOW_RESULTS)/7_detail_place.odb
