@@ -130,8 +130,8 @@ rank-positions: $(FLOW_RESULTS)/final.odb
 	    $(if $(RANK_BASE),$(RANK_DIR)/endpoints_90.txt) > $(RANK_DIR)/positions_90.txt
 	cat $(RANK_DIR)/positions_90.txt
 
-# The trial metal-only ECO on the routed layout, signed off as a variant of
-# its own. It is a record of the stage and is not released.
+# The trial metal-only ECO on the routed layout, through the whole sign-off
+# as a variant of its own. It is a record of the stage and is not released.
 ECO_SIGNOFF_CONFIG = signoff/montijo_psp_eco.toml
 
 eco-signoff: eco-synth eco-metal

@@ -106,11 +106,13 @@ Section 11.
        at 0.5 ns. The figures are estimates.
      - ``make check-sram-reads`` holds every read arc in use to 4.33 ns in
        both modes at both grades, and fails on the typical view's derate
-       (Runs 036, 037). The reads keep +0.331 ns at 90 MHz (Run 037), and
-       +0.085 ns with the macro's own read data edge (``make
-       check-sram-edges``, Run 038). Open: the macro's extracted layout
-       reads in 7.6 to 7.9 ns at ss, and on that access the reads miss by
-       over 4 ns at both grades (``signoff/pending``, Run 038). The clock
+       (Runs 036, 037). On that access the reads keep +0.331 ns at 90 MHz
+       (Run 037), and +0.085 ns with the macro's own read data edge
+       (``make check-sram-edges``, Run 038). Open: the macro's extracted
+       layout reads in 7.6 to 7.9 ns at ss, and on that access the reads
+       miss by over 4 ns at both grades (``signoff/pending``, Run 038), a
+       miss that ``make signoff`` prints (Run 039); the block is not
+       signed off. The clock
        script measures the SRAM clock lead at ss and ff in every mode, at
        most 0.36 ns in Run 018.
    * - 8

@@ -11,13 +11,16 @@ and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros. The block keeps the
 ports, pin order and latency of the IHP SG13G2 part, so the stripe fabric
 connects to it unchanged. What each port carries is given in the Interface,
 Section 1. From release 3.0 one layout serves two speed grades of the pixel
-clock, 90 MHz and 80 MHz, each signed off on its own (Specification,
+clock, 90 MHz and 80 MHz, each with a sign-off of its own (Specification,
 Section 4.4). The chip picks the grade by the clock it drives and by the
 grade's constraints and Liberty figures; nothing in the block changes.
 Release 3.1 (layout commit ``11dbb7d``, RTL of ``911e9d9``) is the current
-release, signed off at both grades (Run 037). It is release 3.0 with every
-memory read timed at the access simulated at the slow corner, synthesized
-and laid out again. Where figures of an earlier release stand beside those
+release. It is release 3.0 with every memory read timed at the access
+simulated on the macro's transistor netlist at the slow corner,
+synthesized and laid out again. The sign-off command passes it at both
+grades (Runs 037 to 039), but it is not signed off: on the access of the
+macro's extracted layout the memory reads miss at ss at both grades, the
+row that ``signoff/pending`` lists (Section 9.2). Where figures of an earlier release stand beside those
 of the current one, they are for comparison. Every release, with the commit
 to rebuild it from and its figures, is given in Section 9.
 
@@ -100,9 +103,9 @@ Pin            Use                           ``func``     ``shift``
 
 Every memory read takes the low phase of ``pix_clk``: the macro returns
 the word after the falling edge at its clock pin, and the capture register
-takes it at the next rising edge (Specification, Section 5.5). The low time
-of ``pix_clk`` at the block's pin must therefore be at least 5.47 ns at
-both grades, so the high time may be at most 5.64 ns at 90 MHz (50.8% of
+takes it at the next rising edge (Specification, Section 5.5). On the
+access of the macro's transistor netlist, the low time of ``pix_clk`` at the
+block's pin must therefore be at least 5.47 ns at both grades, so the high time may be at most 5.64 ns at 90 MHz (50.8% of
 the period) and 7.03 ns at 80 MHz (56.2%). This is the half period less the
 slack of the worst read at ss with the macro's own read data edge, 0.085 ns
 at 90 MHz and 0.780 ns at 80 MHz (``make check-sram-edges``, Run 038), with
@@ -503,15 +506,16 @@ layer below it, met5, the pins and the outline stay as they are.
    netlist, parasitics, timing report and GDS under
    ``build/eco/NAME/flow``, with the cells rewired and the nets rerouted in
    ``eco_metal.txt``.
-4. The variant is signed off with its own configuration, which includes
+4. The variant has a sign-off configuration of its own, which includes
    the block's limits, names the copy as its design and the copy's
    synthesis as its synthesized netlist, and holds the base layers, pins,
    pin order and outline to the routed release database.
 
 The stage was tried on a change of the ID register's revision field, which
-was signed off as a variant and not released (Run 026 on release 1.1, Run
-029 on release 2.0, Runs 032 and 034 on release 3.0, Run 037 on release
-3.1).
+the sign-off command passed as a variant and which was not released (Run
+026 on release 1.1, Run 029 on release 2.0, Runs 032 and 034 on release
+3.0, Runs 037 to 039 on release 3.1). The variant keeps the release's
+memory reads, so it is not signed off either.
 
 A change file names cells and nets of one synthesized netlist and of the
 routed database's buffering, and synthesis renames them from one release to
@@ -520,7 +524,7 @@ commit, therefore serves the masks of release 1.1 only, that of release
 2.0 the masks of release 2.0 only, and so on for releases 3.0 and 3.1.
 The trial change file was written again for the routed database of release
 2.0 (Run 029), of release 3.0 (Run 031) and of release 3.1 (Run 037), and
-the release 3.1 variant is signed off at 90 MHz, the layout's own grade
+the release 3.1 variant's sign-off runs at 90 MHz, the layout's own grade
 (Run 037). Section 9 names the commit that holds each release's change
 file.
 
@@ -575,27 +579,37 @@ must cover them.
 
 The releases are given in the following table. Each release's layout is
 rebuilt by ``make signoff`` from a clean checkout of the commit named for it
-under "Rebuilt from".
+under "Rebuilt from". The sign-off command passed each release at the
+grades named, but none is signed off: every release reads its memories in
+the low phase of ``pix_clk``, and on the access of the macro's extracted
+layout those reads miss at ss, by over 4 ns at both grades on release 3.1
+(Run 038). The earlier releases, with the same reads timed at a shorter
+access, were not timed at the extracted layout's.
 
 =======  ============  ===========  ====================  ==========================================
 Release  Layout        Rebuilt      Runs                  Content
                        from
 =======  ============  ===========  ====================  ==========================================
-1.0      ``a5e0678``   ``a5e0678``  018, 019; 021 to 024  the block, signed off
+1.0      ``a5e0678``   ``a5e0678``  018, 019; 021 to 024  the block; SIGNOFF PASS, not signed off
+                                                          (memory reads, above)
 1.1      ``18e607a``   ``18e607a``  025 to 027            1.0 with spare cells and the metal-only
-                                                          ECO stage, signed off
+                                                          ECO stage; SIGNOFF PASS, not signed off
+                                                          (memory reads, above)
 2.0      ``b8f12b8``   ``b8f12b8``  028 to 030            1.1 with a clock gate at every memory
                                                           clock pin and the clock trim, RTL of
-                                                          ``911e9d9``, signed off at 80 MHz
+                                                          ``911e9d9``; SIGNOFF PASS at 80 MHz,
+                                                          not signed off (memory reads, above)
 3.0      ``a137fd5``   ``3511a4b``  031 to 034            2.0 at 90 and 80 MHz by faster
                                                           arithmetic, no clock trim, the same RTL,
                                                           the mended ``register_events`` run;
-                                                          signed off at both grades
-3.1      ``11dbb7d``   ``11dbb7d``  036 to 038            3.0 with every SRAM read timed at the
+                                                          SIGNOFF PASS at both grades, not signed
+                                                          off (memory reads, above)
+3.1      ``11dbb7d``   ``11dbb7d``  036 to 039            3.0 with every SRAM read timed at the
                                                           access simulated at ss, synthesized and
-                                                          laid out again; signed off at both
-                                                          grades; reads not shown at ss on the
-                                                          extracted SRAM layout
+                                                          laid out again; SIGNOFF PASS at both
+                                                          grades, not signed off: the reads miss
+                                                          at ss on the extracted SRAM layout's
+                                                          access (``signoff/pending``)
 =======  ============  ===========  ====================  ==========================================
 
 9.2 Release 3.1
@@ -607,17 +621,20 @@ ss, 1.60 V, 100 C, 3.94 ns from the falling clock edge with 20 fF, against
 0.34 to 0.48 ns on the macro's typical view (Specification, Section 5.5;
 Run 036). The constraints of both modes time every read arc at that figure
 plus 10%, 4.33 ns, at every corner, and ``make check-sram-reads`` holds
-each read data pin in use to it at both grades. The reads fit the
-low phase of ``pix_clk`` at both grades, with 0.331 ns to spare at 90 MHz
-and 1.026 ns at 80 MHz in the sign-off, which takes the view's sharp edge
-at the read data pins, and with 0.085 and 0.780 ns with the macro's own
-edge of 1.2 to 1.4 ns, which ``make check-sram-edges`` times (Run 038).
-The capture is not retimed, and the RTL, the latency of 44 cycles and the
-line of 8,192 cycles are unchanged. The chip must give ``pix_clk`` a low
-time of at least 5.47 ns (Section 3). The macro's extracted layout reads
-2.3 times more slowly at ss than its transistor netlist, and on that access
-the reads miss the low phase by over 4 ns at both grades, a miss that
-``signoff/pending`` lists (Run 038).
+each read data pin in use to it at both grades. On that access the reads
+fit the low phase of ``pix_clk`` at both grades, with 0.331 ns to spare at
+90 MHz and 1.026 ns at 80 MHz in the sign-off, which takes the view's sharp
+edge at the read data pins, and with 0.085 and 0.780 ns with the macro's
+own edge of 1.2 to 1.4 ns, which ``make check-sram-edges`` times (Run 038);
+the chip must then give ``pix_clk`` a low time of at least 5.47 ns (Section
+3). The macro's extracted layout reads 2.3 times more slowly at ss than its
+transistor netlist, and on its access, 7.62 to 7.87 ns, the reads miss the
+low phase by 4.235 ns at 80 MHz and 4.930 ns at 90 MHz (``make
+check-sram-extracted``, Run 038). That miss stands in ``signoff/pending``
+as a row of the project's own, which ``make signoff`` runs and prints
+(Run 039), so release 3.1 is not signed off, although the sign-off command
+passes it at both grades. The capture is not retimed, and the RTL, the
+latency of 44 cycles and the line of 8,192 cycles are unchanged.
 
 The constraints changed, so the block was synthesized and laid out again
 from the same RTL and scripts. Synthesis builds the same 4,940 flip-flops
@@ -649,9 +666,11 @@ the masks of release 3.1 only.
 9.3 Release 3.0
 ---------------
 
-Release 3.0 is a 90 MHz speed grade of the block,
-signed off as one layout at two grades of the pixel clock, 90 MHz
-(11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns). Its
+Release 3.0 is a 90 MHz speed grade of the block, one layout with a
+sign-off at each of two grades of the pixel clock, 90 MHz (11.111 ns), the
+layout's own, and the requirements' 80 MHz (12.5 ns). It reads its
+memories in the same low phase as release 3.1, timed at a shorter access,
+so it is not signed off either (Section 9.1). Its
 layout is that of commit ``a137fd5``, its RTL that of commit ``911e9d9``
 (unchanged since release 2.0), and its testbench that of commit
 ``3511a4b``. From a clean clone of ``3511a4b`` with an empty ``build/``,
@@ -730,7 +749,7 @@ change file names cells and nets that synthesis renames from one release to
 the next (Section 7.2).
 
 Release 2.0 is rebuilt with ``git checkout b8f12b8`` and ``make signoff``;
-it signs off at 80 MHz only. Its figures were setup +0.285 ns at ss, hold
+its sign-off runs at 80 MHz only. Its figures were setup +0.285 ns at ss, hold
 +0.065 ns at ff, 26,007 placed cells and 480 spares, 297,374 um2 of cells,
 58.0 mW and an IR drop of 0.016% (Run 030). Its metal-only ECO path, with
 the change file of that commit, serves the masks of release 2.0 only:
@@ -757,85 +776,97 @@ every bench run in the four-state simulator, the ``register_events`` run at
 one ``pclk`` phase at each of 11.111, 12.5 and 11.765 ns and on its two
 planted faults at 11.111 and 12.5 ns, synthesis, the layout through
 detailed placement, the floorplan check, the memory read check, the memory
-gate check, the supply current check on its failing case, the equivalence proof of the placed
-netlist, the early sign-off of the constraints and the scan-port proof of
-the placed netlist.
+gate check, the supply current check on its failing case, the equivalence
+proof of the placed netlist, the early sign-off of the constraints, the
+scan-port proof of the placed netlist and the listed check on its cases.
 
 ``make signoff`` rebuilds everything from the committed files to GDS at the
 90 MHz grade, runs the project's own checks, writes the hand-off views, runs
 the whole sign-off at 80 MHz (``signoff/montijo_psp.toml``) and at 90 MHz
 (``signoff/montijo_psp_90.toml``), lists the late ends by rank position,
 checks the supply currents of the 90 MHz IR drop analysis, and then builds
-and signs off the trial ECO as its own variant at 90 MHz. ``make release``
-then runs the sign-off command's release bars on that layout at both
-grades. The main targets are given in the following table; the rules that
+the trial ECO and runs its whole sign-off as its own variant at 90 MHz. A
+check of the project's own whose miss stands in ``signoff/pending`` is run
+at both grades and its failure printed as the listed miss, and the run goes
+on; it fails if that check passes, fails without the row or reaches no
+verdict. The run's last lines name each row of the project's own that
+stands, and while one stands the design is not signed off, whatever the
+sign-off command's verdicts. ``make release`` then runs the sign-off
+command's release bars on that layout at both grades, and ends with the
+same lines. The main targets are given in the following table; the rules that
 run the installed tools themselves are listed in Montijo-PSP tool bindings,
 Section 3.
 
-========================  ========================================================
-Target                    Result
-========================  ========================================================
-``test``                  what CI runs, as above
-``synth``                 sky130 netlist, ``build/synth/montijo_psp.v``
-``synth-ihp``             IHP reference netlist, ``build/ihp/montijo_psp.v``
-``place``                 placed layout with scan chains, ``build/flow``
-``gds``                   routed layout and GDS, ``build/flow/final.*``
-``sim``                   every bench run in the four-state simulator
-``checks``                scan shift, scan-port proof, four-state reset, IHP
-                          comparison, register-event sweep and faults
-``event-sweep``           ``register_events`` at 14 pairs of pixel period and
-                          ``pclk`` phase (``event-sweep-short``: 3)
-``event-faults``          ``register_events`` on each planted fault of the event
-                          path at both grades, where it must fail
-``scan-ports``            the proof behind the scan ports' setup exceptions in
-                          ``func``, on the layout's netlist
-``check-floorplan``       floorplan and scan targets of the placed design
-``check-clocks``          skew, insertion delay, SRAM clock lead and the gate at
-                          each SRAM clock pin
-``check-memory-gates``    gate area behind each SRAM input, from the kit's
-                          transistor netlist, against the abstract's
-``check-sram-reads``      every SRAM read arc in use, as each mode's constraints
-                          time it at both grades, against the access measured
-                          at ss
-``check-sram-edges``      every SRAM read of the routed layout at both grades
-                          with the macro's own read data edge at ss, and each
-                          read data pin's load against the load simulated
-``check-sram-extracted``  the same with the extracted SRAM layout's access at
-                          ss, a listed miss that fails (``signoff/pending``)
-``sram-access``           SRAM read access and output hold from the kit's
-                          transistor netlist at ss and tt, ``build/sram_access``
-                          (about 50 minutes, not in ``make test``)
-``sram-extract``          capacitance extraction of the SRAM's layout for
-                          ``sram-access``
-``sram-wiring``           the extracted wiring behind each SRAM read data pin
-``sram-access-layout``    SRAM reads on the extracted layout at ss with 5 fF
-                          (about 1.5 hours, not in ``make test``)
-``sram-lvs``              the extracted SRAM layout against the kit's
-                          transistor netlist
-``check-supply-current``  current of each supply segment and via against the
-                          LEF's limits, after the sign-off run
-``handoff``               GDS, LEF, Liberty and SPEF by corner, netlist, SDC by
-                          mode and grade, pin order and IHP netlist,
-                          ``build/handoff``
-``paths``                 five worst setup ends at each grade and hold ends of the
-                          routed layout, and the five worst register and memory
-                          paths of ``func`` at each grade
-``rank-positions``        late ends of the routed layout at 90 MHz by rank
-                          position, ``build/rank``
-``layout-picture``        ``doc/layout.png`` and ``doc/spares.png``
-``eco-source``            the patched copy of ``eco/$(ECO).patch`` (``ECO``
-                          defaults to the trial, ``id_revision``)
-``eco-sim``               bench runs on that copy
-``eco-synth``             synthesis of that copy and its proof
-``eco-metal``             the metal-only change ``eco/$(ECO).changes`` on the
-                          routed layout, ``build/eco/$(ECO)/flow``
-``eco-signoff``           the ECO variant's whole sign-off
-``signoff-90``            the whole sign-off of the 90 MHz grade alone
-``signoff``               all of the above and the whole sign-off runs
-                          (``SIGNOFF_FLAGS=--record`` records their figures)
-``release``               the sign-off command's release bars on that layout, at
-                          both grades
-========================  ========================================================
+=========================  ========================================================
+Target                     Result
+=========================  ========================================================
+``test``                   what CI runs, as above
+``synth``                  sky130 netlist, ``build/synth/montijo_psp.v``
+``synth-ihp``              IHP reference netlist, ``build/ihp/montijo_psp.v``
+``place``                  placed layout with scan chains, ``build/flow``
+``gds``                    routed layout and GDS, ``build/flow/final.*``
+``sim``                    every bench run in the four-state simulator
+``checks``                 scan shift, scan-port proof, four-state reset, IHP
+                           comparison, register-event sweep and faults
+``event-sweep``            ``register_events`` at 14 pairs of pixel period and
+                           ``pclk`` phase (``event-sweep-short``: 3)
+``event-faults``           ``register_events`` on each planted fault of the event
+                           path at both grades, where it must fail
+``scan-ports``             the proof behind the scan ports' setup exceptions in
+                           ``func``, on the layout's netlist
+``check-floorplan``        floorplan and scan targets of the placed design
+``check-clocks``           skew, insertion delay, SRAM clock lead and the gate at
+                           each SRAM clock pin
+``check-memory-gates``     gate area behind each SRAM input, from the kit's
+                           transistor netlist, against the abstract's
+``check-sram-reads``       every SRAM read arc in use, as each mode's constraints
+                           time it at both grades, against the access measured
+                           at ss
+``check-sram-edges``       every SRAM read of the routed layout at both grades
+                           with the macro's own read data edge at ss, and each
+                           read data pin's load against the load simulated
+``check-sram-extracted``   the same with the extracted SRAM layout's access at
+                           ss, a listed miss that fails (``signoff/pending``)
+``listed-sram-extracted``  ``check-sram-extracted`` as ``make signoff`` runs it:
+                           its failure printed as the listed miss
+``signoff-status``         the rows of the project's own in ``signoff/pending``,
+                           and whether the design is signed off
+``listed-check-cases``     the listed check on its cases, where it must fail on
+                           three
+``sram-access``            SRAM read access and output hold from the kit's
+                           transistor netlist at ss and tt, ``build/sram_access``
+                           (about 50 minutes, not in ``make test``)
+``sram-extract``           capacitance extraction of the SRAM's layout for
+                           ``sram-access``
+``sram-wiring``            the extracted wiring behind each SRAM read data pin
+``sram-access-layout``     SRAM reads on the extracted layout at ss with 5 fF
+                           (about 1.5 hours, not in ``make test``)
+``sram-lvs``               the extracted SRAM layout against the kit's
+                           transistor netlist
+``check-supply-current``   current of each supply segment and via against the
+                           LEF's limits, after the sign-off run
+``handoff``                GDS, LEF, Liberty and SPEF by corner, netlist, SDC by
+                           mode and grade, pin order and IHP netlist,
+                           ``build/handoff``
+``paths``                  five worst setup ends at each grade and hold ends of the
+                           routed layout, and the five worst register and memory
+                           paths of ``func`` at each grade
+``rank-positions``         late ends of the routed layout at 90 MHz by rank
+                           position, ``build/rank``
+``layout-picture``         ``doc/layout.png`` and ``doc/spares.png``
+``eco-source``             the patched copy of ``eco/$(ECO).patch`` (``ECO``
+                           defaults to the trial, ``id_revision``)
+``eco-sim``                bench runs on that copy
+``eco-synth``              synthesis of that copy and its proof
+``eco-metal``              the metal-only change ``eco/$(ECO).changes`` on the
+                           routed layout, ``build/eco/$(ECO)/flow``
+``eco-signoff``            the ECO variant's whole sign-off
+``signoff-90``             the whole sign-off of the 90 MHz grade alone
+``signoff``                all of the above and the whole sign-off runs
+                           (``SIGNOFF_FLAGS=--record`` records their figures)
+``release``                the sign-off command's release bars on that layout, at
+                           both grades
+=========================  ========================================================
 
 ``PIX_CLK_PERIOD`` sets the pixel clock period of the constraints, 11.111 ns
 (the layout's grade) when it is not set; the sign-off configurations set it

@@ -289,10 +289,11 @@ of them (Section 4.4).
 4.4 Speed grades
 ----------------
 
-From release 3.0 one layout signs off at two grades of ``pix_clk``: 90 MHz
+From release 3.0 one layout serves two grades of ``pix_clk``: 90 MHz
 (11.111 ns), the layout's own, and the requirements' 80 MHz (12.5 ns), each
-with SIGNOFF PASS and the release bars passed (Run 034). The
-latency stays 44 cycles and a line 8,192 cycles at both. The 90 MHz grade
+with SIGNOFF PASS and the release bars passed (Run 034). Neither grade is
+signed off, since the memory reads miss at ss on the access of the macro's
+extracted layout (Section 5.5). The latency stays 44 cycles and a line 8,192 cycles at both. The 90 MHz grade
 takes 1.389 ns from every full-cycle path and 0.694 ns from the half-period
 memory reads.
 
@@ -617,7 +618,9 @@ and with the low phase of 6.25 ns the word reaches the pins 1.35 to 1.64 ns
 after the next rising edge and leaves again when that edge's precharge
 starts, so no read returns its word (Run 038). On that figure the reads do
 not fit the low phase of ``pix_clk`` at either grade, and they stand as a
-miss (Section 9). At tt, 1.80 V, 25 C, the extracted layout's word reaches
+miss (Section 9), which ``make signoff`` times at both grades (``make
+check-sram-extracted``) and prints as the listed miss of
+``signoff/pending``; while it stands the block is not signed off. At tt, 1.80 V, 25 C, the extracted layout's word reaches
 the pins 4.6 to 5.2 ns after the falling edge. The transistor netlist's figure is the one that is timed:
 the constraints time every read arc at the ss figure at 20 fF plus 10%,
 4.33 ns, at every corner (Section 9), and ``make check-sram-reads`` holds
@@ -865,7 +868,7 @@ synthesis of the full RTL (Run 001) gave 19,934 cells at 12 arctangent
 iterations, 22,071 at 16 and 23,023 at 18, so no count in the allowed range
 of 12 to 18 comes near the estimate. The planned size is therefore corrected
 to 26,400 placed cells at ``ATAN_ITERATIONS`` = 18, the count of the first
-signed-off layout: 22,777 synthesized cells of the frozen RTL, with the port
+layout that the sign-off command passed: 22,777 synthesized cells of the frozen RTL, with the port
 buffers, the clock trees, tie cells and the buffers of slew and hold repair
 added in layout (Run 011). Taps and fill cells are not counted. The
 specification's limits hold 53,000 cells, twice the corrected size, as the
@@ -1191,10 +1194,11 @@ memory clock gate enable           12.5 ns from the issue     11.111 ns, the sam
                                    No timing exception.
 =================================  =========================  =========================
 
-The memory reads are timed with the access measured at ss (Section 5.5).
-The other memory figures rest on the typical-only view of the macro, and all
-are estimates. At 90 MHz the memory reads keep 0.331 ns of slack at ss in
-the sign-off's timing and the memory clock gate enables 3.643 ns, against
+The memory reads are timed with the access measured at ss on the macro's
+transistor netlist (Section 5.5). The other memory figures rest on the
+typical-only view of the macro, and all are estimates. With that access, at
+90 MHz the memory reads keep 0.331 ns of slack at ss in the sign-off's
+timing and the memory clock gate enables 3.643 ns, against
 1.026 and 5.032 ns at 80 MHz (Run 037). With the macro's own read data
 edge the reads keep 0.085 ns at 90 MHz and 0.780 ns at 80 MHz (Section 5.5,
 Run 038), so they need a low phase of ``pix_clk`` of at least 5.47 ns at
@@ -1404,7 +1408,10 @@ the sign-off command in a copy of the project (Run 017; the memory gate
 check, Run 024; the spare groups and the ECO stage, Run 026 and Run 027; the
 clock check's lower bound, on a tree built without the memory clock lead,
 Run 030). The supply current check is seen to fail in every ``make test``,
-on a case with a via over its limit. The bench's hold on STATUS.RUNNING
+on a case with a via over its limit. So is the listed check, by which
+``make signoff`` runs a check whose miss stands as a row of the project's
+own in ``signoff/pending``: on a failure that no row lists, on a pass while
+its row stands and on a check that stops short of its verdicts. The bench's hold on STATUS.RUNNING
 through fillers is planted the same way: RUNNING taken from the line state
 alone fails ``framing`` (Run 022). So are the wrapper assertions of
 Section 5.3. A port-1 gate enable one cycle late in the sine and cosine

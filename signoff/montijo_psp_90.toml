@@ -2,7 +2,7 @@
 # montijo_psp_90.toml : sign-off configuration of the sky130 engine, 90 MHz grade
 # ==============================================================================
 
-# The layout's own grade. It signs off the same layout and database as the
+# The layout's own grade. It judges the same layout and database as the
 # 80 MHz configuration (montijo_psp.toml), with the same locked limits, and
 # differs from it only in the pixel clock period (11.111 ns, in the design
 # description of the grade and in the modes), in the power goals, and in

@@ -2,7 +2,7 @@
 # montijo_psp_eco.toml : sign-off configuration of the metal-only ECO
 # ==============================================================================
 
-# The trial variant is signed off at the 90 MHz grade, the layout's own. Its
+# The trial variant's sign-off runs at the 90 MHz grade, the layout's own. Its
 # design description is the patched copy's, at that grade's period.
 
 include = ["signoff/montijo_psp.limits.toml", "signoff/montijo_psp.common.toml"]
