@@ -13,10 +13,11 @@ no ID). ``make eco-source`` applied it to a copy under
 ``build/eco/id_revision/src``, ``make eco-synth`` synthesized the copy and
 proved it equal to its RTL, and ``make eco-metal`` applied the change file
 ``eco/id_revision.changes`` to the routed database of release 1.1. The
-variant was then signed off whole with ``signoff/montijo_psp_eco.toml``.
+variant then went through the whole sign-off with
+``signoff/montijo_psp_eco.toml``.
 The layout and the files are those of commit ``27befc7``, and the variant's
-figures below are from that run. ``make signoff`` now signs off the
-variant after the block, and Run 027 repeats it with the recorded figures.
+figures below are from that run. ``make signoff`` now runs the
+variant's sign-off after the block, and Run 027 repeats it with the recorded figures.
 The trial is not released.
 
 2. The change

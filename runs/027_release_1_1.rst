@@ -9,7 +9,7 @@ Commit ``18e607a`` was cloned into a new folder with an empty ``build/``,
 and ``make signoff SIGNOFF_FLAGS=--record`` was run in it with the defaults
 of 4 layout threads and 8 sign-off jobs (33 minutes 53 seconds), then
 ``make release`` on the layout that it built. ``make signoff`` now builds
-and signs off the trial ECO variant after the block, so both records were
+and runs the sign-off of the trial ECO variant after the block, so both records were
 written to ``runs/signoff.csv`` by that run. The routed DEF of the clone is
 byte for byte that of the working build of Runs 025 and 026. The lock check
 is not applicable in the clone's folder, since no locked limits stand

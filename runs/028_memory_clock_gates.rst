@@ -33,7 +33,7 @@ stages were:
 * B: the floorplan fixes the gates beside their pins before placement
   (``2a7fd97``).
 
-Layout A of commit ``f2746ae`` was signed off whole (Section 6), and with
+Layout A of commit ``f2746ae`` went through the whole sign-off (Section 6), and with
 the clock trim of Section 5 (commit ``c4e9d71``) it is the layout of
 release 2.0.
 

@@ -9,8 +9,8 @@ Commit ``b8f12b8`` was cloned into a new folder beside the locked limits
 (so the lock check ran in the clone), with an empty ``build/`` and an empty
 home folder, and ``make signoff SIGNOFF_FLAGS=--record`` was run in it with
 the defaults of 4 layout threads and 8 sign-off jobs (37 minutes 40 seconds), then ``make
-release`` on the layout that it built (15 minutes 33 seconds). ``make signoff`` builds and
-signs off the trial ECO variant after the block, so both records were
+release`` on the layout that it built (15 minutes 33 seconds). ``make signoff`` builds the
+trial ECO variant after the block and runs its sign-off, so both records were
 written to ``runs/signoff.csv`` by that run. The layout is that of the
 working build of Run 028 with the clock trim. The five worst paths were
 written again at commit ``cfee154``, which puts the memory clock gate

@@ -14,9 +14,9 @@ files with them and passed. The clone had an empty ``build/`` and an empty
 home folder. In it ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
 release`` were run with the defaults of 4 layout threads and 8 sign-off
 jobs. ``make signoff`` built the layout from the committed files, ran the
-project's own checks and the hand-off views, signed off the 80 MHz grade,
-then the 90 MHz grade with the rank positions, checked the supply currents
-and signed off the trial ECO variant (49 minutes 32 seconds in all, exit
+project's own checks and the hand-off views, ran the sign-off of the 80 MHz
+grade, then of the 90 MHz grade with the rank positions, checked the supply
+currents and ran the sign-off of the trial ECO variant (49 minutes 32 seconds in all, exit
 0). ``make release`` ran the release bars of both grades (30 minutes 17
 seconds, exit 0), whose record check found 17 of 17 figures within 2% of
 ``runs/signoff.csv`` at each grade. The record that ``--record`` wrote is
@@ -88,8 +88,8 @@ Power and IR drop rest on the typical-only SRAM view and are estimates.
 ==========
 
 Release 3.0 is the layout of ``a137fd5`` with the testbench of ``3511a4b``:
-one layout signed off at 90 and 80 MHz, with the release bars of both
-grades passed. The README names it the current release, and the hand-off
+one layout with SIGNOFF PASS at 90 and 80 MHz, with the release bars of
+both grades passed. The README names it the current release, and the hand-off
 views of this run name it in their manifest and constraints files.
 
 4. Not checked

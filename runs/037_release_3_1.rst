@@ -26,9 +26,9 @@ Commit ``11dbb7d`` was cloned into a new folder beside the locked limits,
 with an empty ``build/`` on a cache folder, and ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8`` and then ``make release THREADS=8`` were
 run. ``make signoff`` built the layout from the committed files, ran the
-project's own checks and the hand-off views, signed off the 80 MHz grade,
-then the 90 MHz grade with the rank positions, checked the supply currents
-and signed off the trial ECO variant (93 minutes 42 seconds in all, exit 0,
+project's own checks and the hand-off views, ran the sign-off of the 80 MHz
+grade, then of the 90 MHz grade with the rank positions, checked the supply
+currents and ran the sign-off of the trial ECO variant (93 minutes 42 seconds in all, exit 0,
 with a characterization of the memory in another folder running beside it). ``make
 release`` ran the release bars of both grades (55 minutes 37 seconds, exit
 0), whose record check found 17 of 17 items within their bounds of

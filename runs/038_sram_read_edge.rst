@@ -236,7 +236,7 @@ of the project's own with the figure and cause, in place of the row on the
 transition, and the README's status and setup row say that these paths
 are not shown to meet the required corner.
 
-The low time of ``pix_clk`` from the timing that is signed off is set by
+The low time of ``pix_clk`` on the transistor netlist's access is set by
 ``check-sram-edges``: 5.556 - 0.085 = 5.47 ns at 90 MHz and 6.25 - 0.780 =
 5.47 ns at 80 MHz, against 5.23 ns from the sign-off's slack, with the
 constraints' 0.4 ns of setup uncertainty kept in both. On the extracted
