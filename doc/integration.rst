@@ -648,8 +648,13 @@ variant, and ``make release`` passed the release bars at both grades (Run
 comments only and whose ``make signoff`` adds ``check-sram-edges``, the
 same synthesized netlist, routed netlist and DEF were built again, byte for
 byte, and ``make signoff`` gave SIGNOFF PASS at both grades and for the
-trial ECO variant, with every figure of Run 037 (Run 038). The figures of
-release 3.1 are those of the README.
+trial ECO variant, with every figure of Run 037 (Run 038). From a clean
+clone of ``851a564``, whose ``make signoff`` also runs
+``check-sram-extracted`` through the listed check, the same layout was
+built again byte for byte; the sign-off command passed it at both grades
+and the ECO variant with the same figures, and the run printed the listed
+miss at both grades and ended by saying that the design is not signed off
+(Run 039). The figures of release 3.1 are those of the README.
 
 On the flow's own draw the channel mouths read 58.7, 58.9 and 53.5% at the
 first global route, the tightest area 119% and 3.9% of the die over 100%

@@ -51,3 +51,4 @@ are given in the following table, one row a run, in order.
    "036", "SRAM read access on the kit's transistor netlist: 3.94 ns at ss 1.60 V 100 C and 2.71 ns at tt with 20 fF, against 0.48 ns on the typical view; reads timed at 4.33 ns; extracted layout not simulated to the end", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
    "037", "release 3.1 from a clean clone of 11dbb7d (reads timed at the ss access, synthesized and laid out again): SIGNOFF PASS at 80 and 90 MHz and for the ECO variant, release bars pass at both grades", "+0.331 (90 MHz), +1.026 (80 MHz)", "0", "+0.085", "0", "0", "1,825,019"
    "038", "SRAM reads with the macro's own edge (check-sram-edges: +0.085 ns at 90 MHz, +0.780 ns at 80 MHz); extracted SRAM layout reads in 7.6 to 7.9 ns at ss and misses by 4.2 to 4.9 ns (listed); release 3.1's layout rebuilt from 64890c5, SIGNOFF PASS at 80 and 90 MHz and for the ECO variant", "+0.331 (90 MHz), +1.026 (80 MHz)", "0", "+0.085", "0", "0", "1,825,019"
+   "039", "make signoff runs the extracted-SRAM read check at both grades and prints its miss (-4.235 ns at 80 MHz, -4.930 ns at 90 MHz) as the listed row, then ends not signed off; release 3.1's layout rebuilt from 851a564, SIGNOFF PASS at 80 and 90 MHz and for the ECO variant", "+0.331 (90 MHz), +1.026 (80 MHz)", "0", "+0.085", "0", "0", "1,825,019"
