@@ -49,7 +49,8 @@ set corner_libs     [dict create $slow_corner $slow_lib $fast_corner $fast_lib]
 
 # Cell area that sizes the outline. Until RTL freeze it was measured from the
 # netlist, with 4.5 % for repair, tie cells and sizing in placement; the
-# outline is now frozen at the figure of the signed-off layout.
+# outline is now frozen at the figure of the layout at RTL freeze, which
+# the sign-off command passed.
 set planned_cell_area   [flow_env FLOW_CELL_AREA 276389]
 set placement_growth    1.045
 set target_utilization  0.45

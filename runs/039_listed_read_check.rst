@@ -87,6 +87,9 @@ lines::
     montijo_psp is NOT SIGNED OFF: 1 row(s) of the project's own stand in signoff/pending:
         montijo_psp-reads-extracted
 
+A later commit changes a comment of the flow's settings, which called the
+layout at RTL freeze signed off, and documents only.
+
 4. Not done
 ===========
 
